@@ -630,7 +630,7 @@ The first floorplan had 6 um channels and a keep-out as wide as the strip. Its g
 Power
 -----
 
-Partitions use M1 to M6, with rails on M1 and M2, straps on M5 and M6, and supply pins on M6. The top routes signals up to M7, and its M7 straps, at a pitch of 25 um or less, reach the partitions' M6. The top carries the grid on M8 and M9, fed from a bump array on M9 that is given to the top's sign-off configuration as the supply sources.
+Partitions use M1 to M6, with rails on M1 and M2, straps on M5 and M6, and supply pins on M6. The top routes signals up to M7, and its M7 straps, at a pitch of 25 um or less, reach the partitions' M6. The top carries the grid on M8 and M9, fed from a bump array on M9 that is given to the top's sign-off configuration as the supply sources. The top's own rows in the channels join their M2 rails to the M7 straps through via stacks two cuts wide, because a stack as wide as the 0.544 um strap leaves an M3 pad across seven signal tracks, and the detailed router could not clear the spacing errors beside such pads.
 
 The static drop limit is 2.5% of the supply on each rail, with 1.2 mW for each macro. The drops of the two levels add, so the limit is shared:
 
@@ -662,4 +662,4 @@ The testbench observes the accumulator writes through its own model of ``fakeram
 Status
 ------
 
-The floorplan figures are the architecture's estimates. The register-port rate and the rewrite window are derived here. The testbench exercises the register handshake and its resets, but no run measures the sustained write rate. The partition's drop analysis fed at the M7 crossings has not been run.
+The floorplan figures are the architecture's estimates. The register-port rate and the rewrite window are derived here. The testbench exercises the register handshake and its resets, but no run measures the sustained write rate. The partition's drop analysis fed at the M7 crossings gave 0.71% in the freeze run.

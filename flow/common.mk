@@ -69,5 +69,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/report_stage.tcl
 export GDS_ALLOW_EMPTY = fake.*
 
+# routed ECO (flow/eco.tcl); the hold margin leaves room for the few ps that
+# flat timing reads worse inside a partition than its own run does
+export ECO_HOLD_MARGIN ?= 8
+export ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_L
+export ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
+
 # the stock metrics reports take minutes a stage at this size
 export SKIP_REPORT_METRICS ?= 1

@@ -1,5 +1,5 @@
-# timing ECO on a routed level: repair against extracted wires, then route
-# only what changed; the result replaces 6_1_fill of its own flow variant
+# timing ECO on a routed level, judged on extracted wires; the result
+# replaces 6_1_fill of its own flow variant
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(LAYER_PARASITICS_FILE)
@@ -7,58 +7,135 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
+# one extraction, read for each corner
+set spef $::env(RESULTS_DIR)/6_eco.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-set block [ord::get_db_block]
-
-proc net_pins { block } {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-proc cell_state { block } {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $state
-}
-
-set pins_before [net_pins $block]
-set cells_before [cell_state $block]
-
-# the incremental global route fails on a routed database here (RSZ-0074,
-# GRT-0228), so the repair works on placement estimates and every net gets
-# fresh guides afterwards; the detailed router keeps the wires it is given
+# the router keeps the guides of the nets that the edits leave alone
 remove_fillers
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 
-# cells that are not new or resized keep their place
+set block [ord::get_db_block]
+set hold_cell $::env(ECO_HOLD_CELL)
+set slew_cell $::env(ECO_SLEW_CELL)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set touched [dict create]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+proc pin_location { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc note_net { pin } {
+  global touched
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net ne "NULL" } {
+    dict set touched [$net getName] 1
+  }
+}
+
+# hold: a delay cell ahead of each pin short of the margin, more while it is short
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  lappend hold_pins [get_full_name $pin]
+}
+puts "eco: [llength $hold_pins] pins below the hold margin of $hold_margin ps"
+set count 0
+foreach name $hold_pins {
+  for { set round 0 } { $round < 4 } { incr round } {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_min]
+    if { $slack >= $hold_margin } {
+      break
+    }
+    note_net $pin
+    set buffer eco_hold_$count
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [pin_location $pin] \
+      -buffer_name $buffer -net_name eco_hold_net_$count
+    incr count
+    note_net $pin
+  }
+  set pin [get_pins $name]
+  puts [format "eco: %s hold %.1f ps, setup %.1f ps" $name [get_property $pin slack_min] \
+          [get_property $pin slack_max]]
+}
+
+# slew: the loads over their limit move behind a buffer placed among them
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set loads [dict create]
+foreach line [split $slew_report "\n"] {
+  if { ![string match *VIOLATED* $line] } {
+    continue
+  }
+  set pin [get_pins -quiet [lindex $line 0]]
+  if { $pin eq "" || [get_property $pin direction] ne "input" } {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  dict lappend loads $net $pin
+}
+dict for {net pins} $loads {
+  set xs 0
+  set ys 0
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    set xs [expr { $xs + $x }]
+    set ys [expr { $ys + $y }]
+  }
+  set location [list [expr { $xs / [llength $pins] }] [expr { $ys / [llength $pins] }]]
+  dict set touched $net 1
+  set buffer eco_slew_$count
+  insert_buffer -buffer_cell $slew_cell -load_pins $pins -location $location \
+    -buffer_name $buffer -net_name eco_slew_net_$count
+  incr count
+  puts "eco: [llength $pins] loads of $net behind $buffer"
+}
+# insert_buffer may add a number to the names that it is given
+set added {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lappend added $inst
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+# only the new cells move
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells_before $name]
-       && [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -67,46 +144,36 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement
 
-# nets whose pins changed or whose cells moved lose their wires
-set touched [dict create]
-set pins_after [net_pins $block]
-dict for {name names} $pins_after {
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names } {
-    dict set touched $name 1
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells_before $name]
-       && [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+# new guides for the touched nets only
+global_route -end_incremental -allow_congestion
+
+# With the routed wires in place, the detailed router read them as about
+# 300,000 violations in its first pass, so every signal net is routed again
+# from its guides.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -allow_congestion
+puts "eco: [llength $added] cells added, [dict size $touched] nets with new guides"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -8,7 +8,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/shrimp_upe.sdc
 export FLOW_SDC_FILE := $(SDC_FILE)
 
 # partition views, one Liberty file a corner
-CARRIER_VIEWS ?= $(WORK_HOME)/results/asap7/upe_carrier/base
+CARRIER_VIEWS ?= $(WORK_HOME)/views/upe_carrier
 export MACRO_LIBS = $(REGFILE_LIB)
 export ADDITIONAL_LEFS = $(REGFILE_LEF) $(CARRIER_VIEWS)/upe_carrier.lef
 # the partition RTL is read as well, and it names the RAM
@@ -40,4 +40,12 @@ export PLACE_DENSITY = 0.60
 # routing
 export MAX_ROUTING_LAYER = M7
 export ROUTING_LAYER_ADJUSTMENT = 0.15
+
+# Top nets run through the channels between partitions and beside the
+# keep-out, where the global route gave one net of 90 um between its pins
+# about 600 um of guides on M2 to M5 and 1.3 ns of delay. The router's layer
+# assignment therefore weighs resistance, and since the top's global route
+# ends without overflow, timing is repaired again on its wires.
+export ENABLE_RESISTANCE_AWARE = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 

@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 20.0 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# a full-width stack under the 0.544 um strap leaves an M3 pad across seven
+# signal tracks, and the detailed router could not clear the spacing errors
+# at those pads; two columns of cuts keep the pads narrow
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 2
 # via arrays above M6 at the deck's cut spacing (V6 and V7 46 nm, V8 57 nm)
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
