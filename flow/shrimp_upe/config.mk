@@ -43,9 +43,11 @@ export ROUTING_LAYER_ADJUSTMENT = 0.15
 
 # Top nets run through the channels between partitions and beside the
 # keep-out, where the global route gave one net of 90 um between its pins
-# about 600 um of guides on M2 to M5 and 1.3 ns of delay. The router's layer
-# assignment therefore weighs resistance, and since the top's global route
-# ends without overflow, timing is repaired again on its wires.
+# about 600 um of guides on M2 to M5 and 1.3 ns of delay, so the router's
+# layer assignment weighs resistance (WNS at global route -891 ps before,
+# -316 ps after). Repair on the global route's wires stays off, as at the
+# partition: with it the top's repair inserted 585 buffers in the channels and
+# detailed placement then failed (DPL-0036), and together with the
+# resistance weighting the incremental route stopped on GRT-0183.
 export ENABLE_RESISTANCE_AWARE = 1
-export SKIP_INCREMENTAL_REPAIR = 0
 
