@@ -138,8 +138,19 @@ Weaknesses found since the reviews, and not fixed:
   partition's gate-level runs pass.
 - The east column's pilot buses cross about 220 um of channel with no register at the top, which
   the latency bound forbids. The top's placement-estimate timing misses by about 100 ps there.
-- The routed ECO stage does not run through with the installed OpenROAD (RSZ-0074 and GRT-0228 in
-  incremental global routing, then a crash in ``repair_timing``).
+- The partition's worst setup paths end at clock-gate enables that come from ports in the same
+  cycle: ``ctx_ready`` into the readout's output and skid gates, and ``pilot_valid`` into the
+  ingress beat and slot gates. A gate's clock pin sits about 117 ps earlier on the tree than the
+  port registers from which the budgets count, and it needs about 60 ps of setup, so these paths
+  keep about 85 ps of the port's share. Taking these registers' enables as data enables (a hold
+  multiplexer) instead of clock gates would give that time back. This is an RTL change, not made.
+- The partition's accumulate loop (``stored_fine_q`` and ``base_running_q`` into ``running_q``)
+  misses by up to 51 ps at SS in the routed partition (freeze run).
+- ``rst_n`` reaches the north output ports through gates only since the first change after freeze,
+  across the die from its pin, and that path misses its bound at the top (see the pending list).
+- The routed ECO stage routes every signal net again from its guides: with the routed wires kept,
+  the detailed router read them as hundreds of thousands of violations. An ECO therefore costs a
+  whole detailed route (64 minutes for the partition).
 - The specification first stated that the accumulator's write buffer is never read by a following
   run of the same user. The retiming showed the case (user A, one beat of B, then A at full rate),
   the forwarding path was kept, and the specification's argument was corrected.

@@ -16,12 +16,15 @@ trial2, partition          part.   global route     -213       -181.8        not
 trial2, top (first)        top     placement        -372       -384.6        not run   n/a    not routed    98,572 (81% with partitions)
 trial2, top (grid fixed)   top     placement        -433       -392.4        not run   n/a    not routed    81% with partitions
 dev, partition             part.   sign-off         -211       -27.0         -16 (SS)  0      0 edges       76% at global route
-dev, top                   top     global route     n/a        n/a           not run   n/a    ~12,000 edges first floorplan, stopped
+dev, top                   top     global route     n/a        n/a           not run   n/a    ~12,000       first floorplan, stopped
 freeze, partition          part.   sign-off         -113       -2.2          -13 (FF)  0      0 edges       28,078 cells, 75.7% of core
 freeze, top                top     detailed route   -502 (GR)  -16.5 (GR)    n/a       21     0 edges       78% with partitions (GR)
+routed, partition ECO      part.   sign-off         -111       -2.2          +7 (FF)   0      0 edges       28,161 cells, 75.7% of core
+routed, top                top     sign-off         -667       -12.9         -59 (SS)  0      0 edges       20,697 cells, 78% with partitions (GR)
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
 of both levels), ``first_pass.rst`` (the dev run: clock tree, routing adjustment, first sign-off,
-the top's floorplan fault), ``freeze_pass.rst`` (both levels on the frozen RTL and outline).
+the top's floorplan fault), ``freeze_pass.rst`` (both levels on the frozen RTL and outline), ``routed_pass.rst`` (the partition's
+routed ECO, the top's global-route settings, rail stacks and detailed route, both levels' sign-off).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

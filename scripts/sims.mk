@@ -9,9 +9,11 @@ TOP_CHAIN_REPORT ?= build/shrimp_upe/results/scan_chains.rpt
 # partition c carries top chains 4c to 4c+3
 CARRIER_CHAIN_OFFSETS = 0,4,8,12,16,20,24,28
 
-# Icarus gives four states, but takes about 20 minutes at the top where Verilator takes 3
+# Icarus gives four states and takes about 16 minutes at the top. Verilator's
+# hierarchical build of the routed top stopped at link time (undefined
+# Vupe_carrier symbols), so the top runs in Icarus as well.
 SCAN_SIMULATOR ?= icarus
-SCAN_TOP_SIMULATOR ?= verilator
+SCAN_TOP_SIMULATOR ?= icarus
 
 SCAN_SHIFT_INPUTS = --hold scan_en=1 --hold test_mode=1 --hold rst_n=1
 SCAN_SIM = $(PYTHON) scripts/scan_sim.py $(SCAN_SHIFT_INPUTS)

@@ -9,41 +9,47 @@ on ASAP7 for 1.1 GHz at the slow corner, as eight identical hardened carrier par
 the reorder buffer (`fakeregfile_128x64`) and the register port. The memory release withdraws
 `fakeram_256x128`, so every 256 x 128 array is a pair of 256 x 64 macros.
 
-![routed partition](runs/images/upe_carrier_routed.png)
+![routed top](runs/images/shrimp_upe_routed.png)
 
-The design is **not signed off**. `make` runs both levels from a clean checkout to GDS, and the
-partition has been through a whole `signoff` run. The RTL is frozen (see below). The misses stand in
-`signoff/pending` with their figures and causes.
+The design is **not signed off**. `make` runs both levels from a clean checkout to GDS, and both
+levels have been routed to GDS and through `signoff`. The RTL is frozen (see below). The misses
+stand in `signoff/pending` with their figures and causes.
 
 ## Targets and measured results
 
-Figures name the commit and the run that made them. The run "freeze" is the flow of commit 85defb3
-(frozen RTL and outline) in a clean build folder; its partition was started at 6cbcff9, whose
-partition inputs are the same, and the sign-off run of its partition is
-`build/signoff/upe_carrier` (`runs/freeze_pass.rst`). Every slack rests on the SRAMs'
-typical-only views, derated by 10%, so it is an estimate.
+Figures name the commit and the run that made them. The run "routed" is the top from synthesis
+with the flow of commit 2618a7d (its build folder was started at 05a33ae; the resistance setting
+was given on the command line until 2618a7d committed it) and the freeze run's partition after the
+routed ECO of 687df9c; its sign-off runs are `build/signoff/upe_carrier_eco` (whole run, recorded
+in `runs/signoff.csv`) and, for the top, `build/signoff/shrimp_upe_logic` (bench, coverage,
+mutants, gatesim, rtl, equivalence) with `build/signoff/shrimp_upe_layout` (every other check) and
+`build/signoff/shrimp_upe_ir` (crossings and ir after the configuration fixes below)
+(`runs/routed_pass.rst`). The run "freeze" is described in `runs/freeze_pass.rst`. Every slack
+rests on the SRAMs' typical-only views, derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup -112.6 ps at SS (83 of 5,527 endpoints), -17.4 ps at TT, +35.9 ps at FF; hold -12.6 ps at FF (8 RAM address pins), +13.5 ps at SS | freeze, partition sign-off |
-| scan shift | 100 MHz | partition shift mode: setup +3.52 ns, hold -12.6 ps at FF (same RAM pins) | freeze, partition sign-off |
-| register port clock | 200 MHz asynchronous | constrained; timed at the top only | freeze, top (see Status) |
-| uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; partition sdc, constrained and exceptions pass; port skew 26.8 ps | freeze, partition sign-off |
-| throughput | 2000 REs per 1000 cycles a partition | 2000 | freeze, partition sign-off (bench) |
-| pilot to write-back latency | at most 9 cycles | 9 (8 to 9 over the runs) | freeze, partition sign-off (bench) |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup -110.6 ps at SS (80 of 5,527 endpoints), -14.6 ps at TT, +38.5 ps at FF; hold +7.0 ps at FF, +16.5 ps at SS. Top: setup -667.3 ps at SS (185 of 7,303 endpoints), -159.1 ps at TT; hold -58.6 ps at SS, -57.5 ps at FF. Flat: setup -666.5 ps at SS, hold -70.6 ps at SS and -56.4 ps at FF | routed; flat from `make flat-timing` |
+| scan shift | 100 MHz | partition shift mode: setup +3.53 ns, hold +7.0 ps; flat shift mode: hold -74.1 ps at SS | routed |
+| register port clock | 200 MHz asynchronous | reg_clk skew 2.5 ps, insertion 90 ps at SS; its paths meet in the top's run | routed |
+| uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; sdc, constrained and exceptions pass at both levels; partition port skew 26.3 ps | routed |
+| throughput | 2000 REs per 1000 cycles a partition | 2000 | routed, partition sign-off (bench) |
+| pilot to write-back latency | at most 9 cycles | 9 (8 to 9 over the runs) | routed, partition sign-off (bench) |
 | register-port rate for load-state rewrites | 16,384 context writes a 0.5 ms slot | about 20,000 (5 reg_clk cycles a posted write, derived in the specification); not measured in a kept test | d937e47 |
-| SLVT share | at most 28% of instances | partition 14.1% (3,957 of 28,078 cells, `scripts/check_vt_share.py`); 21.6% in the dev run | freeze |
-| outline | 2:1 at 53% starting utilization | 489.24 x 244.62 um, 53.0% flat (fixed at freeze) | freeze |
-| keep-out | about 6% of the outline, east edge | 146.8 x 49.2 um, 6.0%, centred on the east edge | freeze |
-| channels between partitions | at most 10 um | 9.8 um between the columns, 8.0 um between the rows | freeze |
-| pin edges | pilot west; results, gains north; register port south | placed by `scripts/floorplan.py`, held by `scripts/check_floorplan.py` | freeze |
-| layers | partitions M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6 (routing check passes, 180,027 um of wire) | freeze, partition sign-off |
-| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.71% (5.0 mV), fed where the top's M7 straps cross its M6 straps | freeze, partition sign-off |
-| size | about 27,000 cells a partition, 16,000 at the top | 26,706 a partition, 16,591 at the top, at synthesis | freeze |
-| power | (not a target) | partition 30.5 mW, of which 26.0 mW the six RAMs at 1.2 mW each plus their switching | freeze, partition sign-off |
-| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in the release LEF set and the netlists; the check fails on its bad inputs | CI |
-| mutants | 26 of 30 and 14 of 20 caught | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 (survivors in `doc/design_review.rst`) | freeze, partition sign-off; top on 96ac469 (`build/signoff/lead_final_mut`) |
-| coverage | 90% of lines and branches | 100% and 100% on both configurations | freeze, partition sign-off; lead_merge_cov |
+| SLVT share | at most 28% of instances | partition 14.05%, top 5.98%, flat 13.37% of 245,985 cells (`make check-vt-share`) | routed |
+| outline | 2:1 at 53% starting utilization | 489.24 x 244.62 um, 53.0% flat (fixed at freeze) | routed, `make check-floorplan-final` |
+| keep-out | about 6% of the outline, east edge | 6.03%, centred on the east edge, blocked on M1 to M7, empty | routed |
+| channels between partitions | at most 10 um | 7.97 to 9.79 um | routed |
+| pin edges | pilot west; results, gains north; register port south | 0 pins off their edge | routed |
+| layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6, top to M7 (routing checks pass at both levels) | routed |
+| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.71% (5.0 mV), fed where the top's M7 straps cross its M6 straps; top TOP_IR | routed |
+| clock tree | (not a target) | partition latency 320 ps, skew 76.3 ps, clock-pin slew 54.9 ps; top flops skew 495 ps at SS (`make clock-tree`), flat 234 ps | routed |
+| size | about 27,000 cells a partition, 16,000 at the top | 26,706 a partition and 16,247 at the top at synthesis; 28,161 and 20,697 placed | routed |
+| power | (not a target) | partition 30.5 mW, of which 26.0 mW the six RAMs | routed, partition sign-off |
+| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both final netlists, the LEF set and both GDS; the check fails on its bad inputs | routed, `make check-withdrawn-final` |
+| scan chains | 36 chains, none across a clock domain | shift simulation passes through the partition's four chains (Icarus); and through all 36 chains of the routed top with its eight partitions (Icarus, 1,075 pattern bits, `make scan-sim-shrimp_upe`) | routed |
+| mutants | 26 of 30 and 14 of 20 caught | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 (survivors in `doc/design_review.rst`) | routed, both levels' sign-off |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.8% of lines and 99.8% of branches | routed, both levels' sign-off |
 
 ## RTL freeze
 
@@ -71,7 +77,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 | `make ci` | the test command (about 40 minutes on 8 cores): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
-| `make eco-upe_carrier` | the timing ECO on the routed partition (`flow/eco.tcl`); it crashes in `repair_timing` as the tools stand (`runs/first_pass.rst`) |
+| `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`): delay cells ahead of pins short of hold, buffers for loads over the slew limit, then a detailed route of every net from its guides (about an hour); the partition's results and views come from it |
 | `make four-state`, `make scan-sim-upe_carrier`, `make flat-timing`, `make check-vt-share` | single own checks; each has a `-bad` twin that must fail |
 
 The tools are the machine's own: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, Verilator,
@@ -94,25 +100,22 @@ and for sign-off. `build/` holds every generated file and is not committed.
 
 ## Status
 
-The partition was routed on the frozen RTL and outline, and its whole sign-off run ends in SIGNOFF
-OPEN: 26 checks pass, and gatesim, slack and electrical are open on their pending rows (the run
-recorded in `runs/signoff.csv`); gatesim passed after the first change past freeze. What is still open, with its figure:
+Both levels are routed to GDS on the frozen RTL (with the first change after freeze) and have
+been through `signoff` (`runs/routed_pass.rst`). The partition's whole run ends with 27 checks
+passing and slack open; the top's runs leave slack, electrical, crossings, structure, gatesim,
+rtl and levels open. What is still open, with its figure:
 
-- The partition misses setup by 112.6 ps at SS on 83 endpoints, mostly the link ports, whose 60%
-  budget leaves about 360 ps, and hold by 12.6 ps at FF on eight RAM address pins. Five clock-gate
-  SE pins on scan_en exceed the 320 ps slew limit. The routed ECO that should close these crashes
-  in OpenROAD's `repair_timing` on the routed database (`runs/first_pass.rst`).
-- The gate-level bench failed because the top's north-port reset synchronizer is reset from the
-  core synchronizer's output, which an edge-triggered simulation misses when that output starts at
-  0. The first change after freeze (this reason) closes the north handshakes with `rst_n` as well;
-  the partition's gatesim then passes (`build/signoff/lead_portfix_gatesim`, 22 items). The top's
-  routed run predates the change and must start again from synthesis.
-- The top routed globally without overflow on the widened floorplan (WNS -502 ps at global route,
-  -99.8 ps on a placement estimate, on the pilot buses into the east column). Its detailed routing
-  was at 21 violations after seven passes, and still running, when the session closed, so the top has no GDS,
-  sign-off run, flat timing or routed picture yet (`runs/freeze_pass.rst`).
-- The routed ECO stage crashes in OpenROAD (`runs/first_pass.rst`), so the last setup and hold
-  misses have no repair path yet.
+- The partition misses setup by 110.6 ps at SS on 80 endpoints. The worst end at clock-gate
+  enables that come from `ctx_ready` and `pilot_valid` in the same cycle, whose gates are clocked
+  about 117 ps ahead of the port registers; the fix (data enables for those registers) is an RTL
+  change. Hold and slew pass after the routed ECO.
+- The top misses setup by 667 ps at SS, on the readout slices' long channel nets into the arbiter,
+  and hold by 58.6 ps; 513 pins exceed the slew limit. Repair after global route cannot run at the
+  top (it failed legalization), and the top has no routed ECO yet. Flat timing agrees (-666.5 ps).
+- `rst_n` reaches the gain slice's clock-gate enables through the first change after freeze, which
+  the crossings check rejects, and the top's gate-level bench stops at time 0 on a partition
+  assertion that is evaluated before reset. Both need RTL changes.
+- The east-column pilot buses cross about 220 um of channel with no register allowed.
 - Two cases of the second plan review are open and listed in `doc/design_review.rst`: a generator
   state for every allocation segment, and a rewrite window between pilot symbols. Both need a wider
   pilot beat, which is an architecture change.
