@@ -91,6 +91,8 @@ mutants, gatesim, rtl, equivalence) and ``build/signoff/shrimp_upe_layout`` (eve
 Design, bench, coverage (99.8% of lines and branches), mutants (27 of 30, 17 of 20), equivalence,
 size, placement, macros, grid, routing, power, corners, parasitics, clocks, sdc, constrained,
 exceptions, lvs, faults and goals pass; most of them failed only on their outdated pending rows.
+Structure passes once ``gain_data[8]``, 0 by the interface specification, is listed as a constant
+output (``build/signoff/shrimp_upe_structure``).
 What is open:
 
 ==============  ===========================================================================
@@ -100,13 +102,15 @@ slack           setup -667.3 ps at SS (185 endpoints), -159.1 ps at TT; hold -58
                 -57.5 ps at FF (393 endpoints); readout slices' long nets into the arbiter
 electrical      513 pins over the 320 ps slew limit (worst 1.19 ns), 29 drivers over 46 fF
 crossings       ``rst_n`` reaches the gain slice's clock-gate enables (first change after
-                freeze); two entries named the synchronizers' second flops, which synthesis
-                names after their output
-structure       ``gain_data[8]`` constant, not traced
+                freeze); two entries that named the synchronizers' second flops, which
+                synthesis names after their output, were corrected
 gatesim         every run stops at time 0 on a partition assertion evaluated before reset
 rtl             42 registers' next states differ, 21 unmatched, in ``u_regs``
-ir              the configuration's bump points lay between the M9 straps (50 um against a
-                40 um strap pitch); generated again by ``scripts/top_bumps.py``
+ir              17.5% on VDD and 12.6% on VSS against 1.7%; the first run found the bump
+                points between the M9 straps (a 50 um grid against the 40 um strap pitch),
+                so ``scripts/top_bumps.py`` now puts them on the straps
+                (``build/signoff/shrimp_upe_ir``); the 1.6 um M8 and M9 straps at 40 um are
+                too resistive
 levels          the partition is OPEN
 ==============  ===========================================================================
 

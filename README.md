@@ -23,7 +23,7 @@ was given on the command line until 2618a7d committed it) and the freeze run's p
 routed ECO of 687df9c; its sign-off runs are `build/signoff/upe_carrier_eco` (whole run, recorded
 in `runs/signoff.csv`) and, for the top, `build/signoff/shrimp_upe_logic` (bench, coverage,
 mutants, gatesim, rtl, equivalence) with `build/signoff/shrimp_upe_layout` (every other check) and
-`build/signoff/shrimp_upe_ir` (crossings and ir after the configuration fixes below)
+`build/signoff/shrimp_upe_ir` and `build/signoff/shrimp_upe_structure` (crossings, ir and structure after the configuration fixes)
 (`runs/routed_pass.rst`). The run "freeze" is described in `runs/freeze_pass.rst`. Every slack
 rests on the SRAMs' typical-only views, derated by 10%, so it is an estimate.
 
@@ -42,7 +42,7 @@ rests on the SRAMs' typical-only views, derated by 10%, so it is an estimate.
 | channels between partitions | at most 10 um | 7.97 to 9.79 um | routed |
 | pin edges | pilot west; results, gains north; register port south | 0 pins off their edge | routed |
 | layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6, top to M7 (routing checks pass at both levels) | routed |
-| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.71% (5.0 mV), fed where the top's M7 straps cross its M6 straps; top TOP_IR | routed |
+| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.71% (5.0 mV), fed where the top's M7 straps cross its M6 straps; top 17.5% on VDD and 12.6% on VSS with bumps on every M9 strap (the 1.6 um M8 and M9 straps are too resistive) | routed |
 | clock tree | (not a target) | partition latency 320 ps, skew 76.3 ps, clock-pin slew 54.9 ps; top flops skew 495 ps at SS (`make clock-tree`), flat 234 ps | routed |
 | size | about 27,000 cells a partition, 16,000 at the top | 26,706 a partition and 16,247 at the top at synthesis; 28,161 and 20,697 placed | routed |
 | power | (not a target) | partition 30.5 mW, of which 26.0 mW the six RAMs | routed, partition sign-off |
@@ -102,8 +102,8 @@ and for sign-off. `build/` holds every generated file and is not committed.
 
 Both levels are routed to GDS on the frozen RTL (with the first change after freeze) and have
 been through `signoff` (`runs/routed_pass.rst`). The partition's whole run ends with 27 checks
-passing and slack open; the top's runs leave slack, electrical, crossings, structure, gatesim,
-rtl and levels open. What is still open, with its figure:
+passing and slack open; the top's runs leave slack, electrical, crossings, ir, gatesim, rtl and
+levels open. What is still open, with its figure:
 
 - The partition misses setup by 110.6 ps at SS on 80 endpoints. The worst end at clock-gate
   enables that come from `ctx_ready` and `pilot_valid` in the same cycle, whose gates are clocked
@@ -116,6 +116,8 @@ rtl and levels open. What is still open, with its figure:
   the crossings check rejects, and the top's gate-level bench stops at time 0 on a partition
   assertion that is evaluated before reset. Both need RTL changes.
 - The east-column pilot buses cross about 220 um of channel with no register allowed.
+- The top's static drop is 17.5% on VDD and 12.6% on VSS against its 1.7% share: the M8 and M9
+  straps (1.6 um at a 40 um pitch) need to be wider and denser, which is a new top floorplan.
 - Two cases of the second plan review are open and listed in `doc/design_review.rst`: a generator
   state for every allocation segment, and a rewrite window between pilot symbols. Both need a wider
   pilot beat, which is an architecture change.
