@@ -111,7 +111,12 @@ ir              17.5% on VDD and 12.6% on VSS against 1.7%; the first run found 
                 so ``scripts/top_bumps.py`` now puts them on the straps
                 (``build/signoff/shrimp_upe_ir``); the 1.6 um M8 and M9 straps at 40 um are
                 too resistive
+drc             9,282 M5.AUX.3 (M5 may not bend) and 2,322 V6.S.1-2-3 markers on the 245
+                of 1,225 windows sampled, on the stacks from the M2 rails to the M7 straps:
+                overlapping M5 pads of three via shapes, and V6 cuts 34 nm apart against 45
 levels          the partition is OPEN
+goals           not judged: the bench figures were in the logic run (2000 and 9, inside
+                their goals) and the goals in the layout run
 ==============  ===========================================================================
 
 Flat timing (``make flat-timing``, both netlists, each partition's SPEF by instance) agrees with

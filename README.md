@@ -102,8 +102,8 @@ and for sign-off. `build/` holds every generated file and is not committed.
 
 Both levels are routed to GDS on the frozen RTL (with the first change after freeze) and have
 been through `signoff` (`runs/routed_pass.rst`). The partition's whole run ends with 27 checks
-passing and slack open; the top's runs leave slack, electrical, crossings, ir, gatesim, rtl and
-levels open. What is still open, with its figure:
+passing and slack open; the top's runs leave slack, electrical, crossings, ir, drc, gatesim, rtl
+and levels open. What is still open, with its figure:
 
 - The partition misses setup by 110.6 ps at SS on 80 endpoints. The worst end at clock-gate
   enables that come from `ctx_ready` and `pilot_valid` in the same cycle, whose gates are clocked
@@ -116,6 +116,9 @@ levels open. What is still open, with its figure:
   the crossings check rejects, and the top's gate-level bench stops at time 0 on a partition
   assertion that is evaluated before reset. Both need RTL changes.
 - The east-column pilot buses cross about 220 um of channel with no register allowed.
+- The top's GDS has 9,282 M5 bend and 2,322 V6 spacing markers on the windows that the deck
+  sampled, at the via stacks from its M2 rails to the M7 straps (V6 cuts too close, M5 pads
+  overlapping into bends); the stacks need a V6 cut pitch and a new top floorplan.
 - The top's static drop is 17.5% on VDD and 12.6% on VSS against its 1.7% share: the M8 and M9
   straps (1.6 um at a 40 um pitch) need to be wider and denser, which is a new top floorplan.
 - Two cases of the second plan review are open and listed in `doc/design_review.rst`: a generator
