@@ -148,6 +148,17 @@ Weaknesses found since the reviews, and not fixed:
   misses by up to 51 ps at SS in the routed partition (freeze run).
 - ``rst_n`` reaches the north output ports through gates only since the first change after freeze,
   across the die from its pin, and that path misses its bound at the top (see the pending list).
+- The top's M8 and M9 straps (1.6 um at a 40 um pitch) give 17.5% of static drop with bumps on
+  every M9 strap, against the top's 1.7% share. They need to be wider and denser.
+- The top's via stacks from its M2 rails to the M7 straps break the deck's V6 spacing and leave
+  bent M5 pads.
+- The top is not repaired after global route, so its long channel nets keep slews up to 1.19 ns
+  and the readout links miss setup by up to 667 ps. Repair there failed legalization in the
+  channels.
+- The partition's assertions are gated by ``rst_sync_n`` only, so a simulation from a random start
+  can fire them before reset, as the top's gate-level bench does. Gating them on a reset-seen flag
+  outside synthesis changed the partition's synthesized cell count (26,712 to 26,053), which is
+  not yet explained.
 - The routed ECO stage routes every signal net again from its guides: with the routed wires kept,
   the detailed router read them as hundreds of thousands of violations. An ECO therefore costs a
   whole detailed route (64 minutes for the partition).
