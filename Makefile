@@ -49,7 +49,7 @@ check-withdrawn: platform
 # the test command of the project: what CI runs on every landing
 CI_STEPS = model-test cases-check bench-shrimp_upe bench-upe_carrier gpl-upe_carrier \
 	early-upe_carrier early-shrimp_upe check-floorplan-ci check-floorplan-bad check-withdrawn \
-	four-state four-state-bad
+	four-state four-state-bad latency-table-ci latency-table-bad
 
 ci:
 	scripts/ci_checks.sh $(CI_STEPS)
@@ -60,7 +60,8 @@ check-floorplan-ci: gpl-upe_carrier
 # both levels from a clean checkout to GDS, then sign-off and the project's own checks
 SIGNOFF_STEPS = signoff-upe_carrier signoff-shrimp_upe scan-sim-upe_carrier scan-sim-shrimp_upe scan-sim-bad \
 	check-vt-share check-vt-share-bad flat-timing flat-timing-bad clock-tree clock-tree-bad \
-	check-withdrawn-final check-withdrawn-final-bad check-floorplan-final check-floorplan-bad
+	check-withdrawn-final check-withdrawn-final-bad check-floorplan-final check-floorplan-bad \
+	latency-table latency-table-bad
 
 signoff: publish-upe_carrier publish-shrimp_upe
 	scripts/ci_checks.sh $(SIGNOFF_STEPS)

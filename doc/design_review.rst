@@ -135,8 +135,8 @@ The architecture was reviewed before design work by working concrete cases throu
    * - C5
      - The link slices as first placed left register-to-register hops of 250 to 350 um. For the west column the slice beside the partition is at the column gap, about 250 um from the corridor beside the keep-out and 350 um from T_N.
      - medium
-     - Register slices with skid buffers on the readout link, the configuration link and the read return, with a slice in the row channel at about x = 320 um for carriers 0 to 3, so that no hop spans more than about 200 um. The arbiter's pacing, the finalizer's budget, the reorder depth and the interface's latency figures are rechecked with the added cycles.
-     - planned: placed and routed timing of every link hop at SS, and the bench's ``res_per_kcycle`` and ``writeback_latency_cycles``
+     - Register slices with skid buffers on the readout link, the configuration link and the read return, with a slice in the row channel at about x = 320 um for carriers 0 to 3, so that no hop spans more than about 200 um. The arbiter's pacing, the finalizer's budget, the reorder depth and the interface's latency figures are rechecked with the added cycles. The finalizer's write-back crosses K to the register port in a slice of its own (``u_wb_slice``), and the carrier enables are registered again beside the reorder buffer, since placement run p2 left the write-back 775 ps short.
+     - bench (every case, with the write-back slice and the enable copy); planned: placed and routed timing of every link hop at SS, and the bench's ``res_per_kcycle`` and ``writeback_latency_cycles``
    * - C6
      - The top's gain slice drives its clock-gate enable from ``gain_ready``, an input port, so the enable path starts at the port in the same cycle.
      - low

@@ -432,6 +432,8 @@ The readout link, the configuration link and the read return run between a parti
 
 The readout links end at the arbiter in T_N, so the east column's two south rows pass K in the corridor. The configuration links and read returns start and end at the register port in T_S, so the east column's two north rows pass K instead. Each registered slice adds one cycle of latency and nothing else. The slices hold a link's next beats close to the arbiter, so the arbiter's pacing of four cycles a record and the finalizer's 26 cycles a user are unchanged. The register port's figures with the added cycles are derived under Register-port rate.
 
+Two paths between T_N and T_S cross K besides the links. The finalizer's write-back (carrier, user and word 2) reaches the register port through ``u_wb_slice``, a slice with a skid buffer, so that no path runs from the finalizer to the link's holding registers in one cycle. The finalizer hands over its write-back as soon as the slice has room, and the slice offers it to the register port, which takes it once the holding registers of that link are free. A write-back comes at most once in 26 cycles and a link's holding registers free within a few cycles, so the slice is empty whenever the next one comes, and the finalizer never waits on it. Each write-back reaches its link one cycle later than without the slice. The carrier enables are registered again beside the reorder buffer (``enable_copy``), so a write to ``CARRIER_ENABLE`` takes effect at the reorder buffer one cycle later than at the register port, and a core reset sets both copies. In placement run p2 (project record "Top placement, buffering and clock trunk") the write-back path was 775 ps short.
+
 Software rules
 --------------
 

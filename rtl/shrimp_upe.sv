@@ -480,10 +480,16 @@ module shrimp_upe
   logic [15:0]          kernel_threshold;
   logic [31:0]          result_count;
   logic                 wb_valid;
-  logic [CARRIERS-1:0]  wb_busy;
+  logic                 wb_ready;
   logic [2:0]           wb_carrier;
   logic [USER_BITS-1:0] wb_user;
   logic [12:0]          wb_word;
+  logic                 fin_wb_valid;
+  logic                 fin_wb_ready;
+  logic [2:0]           fin_wb_carrier;
+  logic [USER_BITS-1:0] fin_wb_user;
+  logic [12:0]          fin_wb_word;
+  logic [CARRIERS-1:0]  enable_copy;
 
   upe_regs u_regs (
     .rst_n            (rst_n),
@@ -505,7 +511,7 @@ module shrimp_upe
     .kernel_threshold (kernel_threshold),
     .result_count     (result_count),
     .wb_valid         (wb_valid),
-    .wb_busy          (wb_busy),
+    .wb_ready         (wb_ready),
     .wb_carrier       (wb_carrier),
     .wb_user          (wb_user),
     .wb_word          (wb_word),
@@ -584,12 +590,40 @@ module shrimp_upe
     .gain_valid       (gain_word_valid),
     .gain_ready       (gain_word_ready),
     .gain_word        (gain_word),
-    .wb_valid         (wb_valid),
-    .wb_busy          (wb_busy),
-    .wb_carrier       (wb_carrier),
-    .wb_user          (wb_user),
-    .wb_word          (wb_word)
+    .wb_valid         (fin_wb_valid),
+    .wb_ready         (fin_wb_ready),
+    .wb_carrier       (fin_wb_carrier),
+    .wb_user          (fin_wb_user),
+    .wb_word          (fin_wb_word)
   );
+
+  // The finalizer lies in T_N and the register port in T_S, so the write-back crosses the
+  // keep-out in a slice with a skid buffer: no path runs from one to the other in one cycle
+  // (Shrimp-UPE specification, Top links).
+  upe_link_slice #(
+    .WIDTH (3 + USER_BITS + 13),
+    .SKID  (1'b1)
+  ) u_wb_slice (
+    .clk        (clk),
+    .rst_sync_n (core_rst_sync_n),
+    .scan_en    (scan_en),
+    .in_valid   (fin_wb_valid),
+    .in_ready   (fin_wb_ready),
+    .in_data    ({fin_wb_carrier, fin_wb_user, fin_wb_word}),
+    .out_valid  (wb_valid),
+    .out_ready  (wb_ready),
+    .out_data   ({wb_carrier, wb_user, wb_word})
+  );
+
+  // the enables, written in T_S, are registered again beside the reorder buffer in T_N; a write
+  // takes effect one cycle later, and a core reset sets both copies
+  always_ff @(posedge clk) begin
+    if (!core_rst_sync_n) begin
+      enable_copy <= '1;
+    end else begin
+      enable_copy <= carrier_enable;
+    end
+  end
 
   upe_reorder u_reorder (
     .clk            (clk),
@@ -597,7 +631,7 @@ module shrimp_upe
     .rst_sync_n     (core_rst_sync_n),
     .port_open_n    (port_open_n),
     .scan_en        (scan_en),
-    .carrier_enable (carrier_enable),
+    .carrier_enable (enable_copy),
     .joined         (joined),
     .joining        (joining),
     .head_slot      (head_slot),

@@ -22,7 +22,7 @@ module upe_finalizer
   output logic [31:0]          gain_word,
 
   output logic                 wb_valid,
-  input  logic [CARRIERS-1:0]  wb_busy,
+  input  logic                 wb_ready,
   output logic [2:0]           wb_carrier,
   output logic [USER_BITS-1:0] wb_user,
   output logic [12:0]          wb_word
@@ -60,14 +60,12 @@ module upe_finalizer
   logic       header_beat;
   logic       last_beat;
   logic       out_done;
-  logic       wb_ready;
   logic [2:0] carrier;
 
   assign idle = state_idle;
   assign calc_last = step == 5'(LAST_STEP);
   assign header_beat = beat_valid && beat_tag == 3'd0;
   assign last_beat = beat_valid && beat_tag == 3'(CTX_WORDS);
-  assign wb_ready = !wb_busy[carrier];
   assign out_done = (!gain_valid || gain_ready) && (!wb_valid || wb_ready);
 
   always_ff @(posedge clk) begin

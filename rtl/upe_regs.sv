@@ -24,7 +24,7 @@ module upe_regs
   input  logic [31:0]                       result_count,
 
   input  logic                              wb_valid,
-  output logic [CARRIERS-1:0]               wb_busy,
+  output logic                              wb_ready,
   input  logic [2:0]                        wb_carrier,
   input  logic [USER_BITS-1:0]              wb_user,
   input  logic [12:0]                       wb_word,
@@ -374,7 +374,9 @@ module upe_regs
   logic [CARRIERS-1:0] prefer_post;
   logic [CARRIERS-1:0] wb_pending;
 
-  assign wb_busy = wb_pending;
+  // the write-back slice offers one record at a time; it waits while its link's holding
+  // registers are still full
+  assign wb_ready = !wb_pending[wb_carrier];
   assign link_done = link_valid & cfg_ready;
   assign cfg_valid = link_valid;
 

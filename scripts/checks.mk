@@ -17,7 +17,8 @@ FLAT_TIMING = $(PYTHON_EXE) scripts/flat_timing.py --jobs $(CHECK_JOBS)
 .PHONY: checks-final checks-bad check-vt-share check-vt-share-upe_carrier check-vt-share-shrimp_upe \
 	check-vt-share-bad flat-timing flat-timing-bad clock-tree clock-tree-upe_carrier clock-tree-shrimp_upe \
 	clock-tree-bad check-withdrawn-final check-withdrawn-final-bad check-floorplan-final \
-	check-floorplan-final-upe_carrier check-floorplan-final-shrimp_upe
+	check-floorplan-final-upe_carrier check-floorplan-final-shrimp_upe latency-table latency-table-ci \
+	latency-table-bad
 
 # the project's own checks on the final results of both levels, and each on a bad input
 checks-final: check-vt-share flat-timing clock-tree check-withdrawn-final check-floorplan-final
@@ -107,3 +108,23 @@ check-floorplan-final-shrimp_upe:
 	$(PYTHON_EXE) scripts/check_floorplan.py --level shrimp_upe --db $(TOP_FINAL_DIR)/final.odb \
 		--config flow/shrimp_upe/config.mk --platform build/platform/asap7 \
 		--carrier-stat $(CARRIER_STAT) --top-stat $(TOP_STAT)
+
+# write-back latency over the workload run, on the RTL and on both final netlists
+# (signoff's bench and gatesim logs), held to the bound of 9 cycles
+LATENCY_RUN = run.test=workload
+latency-table:
+	mkdir -p $(CHECK_WORK)
+	$(PYTHON) scripts/latency_table.py --out $(CHECK_WORK)/latency.rst \
+		"RTL=build/signoff/shrimp_upe/bench/$(LATENCY_RUN).log" \
+		"partition netlist=build/signoff/upe_carrier/gatesim/final/$(LATENCY_RUN).seed1.log" \
+		"top netlist=build/signoff/shrimp_upe/gatesim/final/$(LATENCY_RUN).seed1.log"
+	cat $(CHECK_WORK)/latency.rst
+
+# the table must refuse a run over the bound and a log without the distribution
+latency-table-ci:
+	$(PYTHON) scripts/latency_table.py "RTL=build/signoff/ci_shrimp_upe/bench/$(LATENCY_RUN).log"
+
+latency-table-bad:
+	! $(PYTHON) scripts/latency_table.py bad=tests/cases/latency/over_bound.log
+	! $(PYTHON) scripts/latency_table.py bad=tests/cases/latency/no_distribution.log
+	! $(PYTHON) scripts/latency_table.py bad=tests/cases/latency/malformed.log

@@ -491,6 +491,7 @@ module upe_tb;
   int writes_checked = 0;
   int max_latency = 0;
   int latency_count = 0;
+  int latency_seen [int];
 
   bit watch_outputs = 1'b0;
   logic [63:0] results_check[$];
@@ -735,6 +736,7 @@ module upe_tb;
       latency = cycles_between(pending_at[c].pop_front(), at);
       pending_first[c]++;
       latency_count++;
+      latency_seen[latency]++;
       if (latency > max_latency)
         max_latency = latency;
       if (latency > LATENCY_LIMIT)
@@ -1813,6 +1815,8 @@ module upe_tb;
     end
     if (latency_count > 0)
       $display("FIGURE writeback_latency_cycles %0d", max_latency);
+    foreach (latency_seen[cycles])
+      $display("LATENCY cycles=%0d count=%0d", cycles, latency_seen[cycles]);
     $display("bench: %0d accumulator writes and %0d beat latencies checked, worst %0d cycles", writes_checked,
              latency_count, max_latency);
     if (errors == 0)
