@@ -29,6 +29,15 @@ set hold_cell $::env(ECO_HOLD_CELL)
 set slew_cell $::env(ECO_SLEW_CELL)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set touched [dict create]
+proc touch_nets { inst } {
+  global touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -141,12 +150,7 @@ foreach bterm [$block getBTerms] {
     set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
     $inst setLocation $x $y
     dict set moved_buffers [$inst getName] 1
-    foreach buffer_iterm [$inst getITerms] {
-      set buffer_net [$buffer_iterm getNet]
-      if { $buffer_net ne "NULL" && ![$buffer_net isSpecial] } {
-        dict set touched [$buffer_net getName] 1
-      }
-    }
+    touch_nets $inst
   }
 }
 puts "eco: [dict size $moved_buffers] input buffers moved beside their pins"
@@ -184,6 +188,78 @@ dict for {name value} $moved_buffers {
   dict set touched [$out getName] 1
   puts "eco: [llength $far] loads of $name's net behind eco_port_repeater_$repeaters at ($mid_x, $mid_y)"
   incr repeaters
+}
+
+# Registers named in ECO_MOVES (a name pattern and a place in um, in threes)
+# move there with the buffers that their outputs drive, and take the clock of
+# the nearest leaf buffer of their tree. In the partition's run h the reset
+# synchronizer stood at the east edge, 200 um from pilot_ready on the west edge,
+# which missed by 4.5 ps at SS, while the east outputs that it also drives had
+# 100 ps to spare.
+set moves [expr { [info exists ::env(ECO_MOVES)] ? $::env(ECO_MOVES) : {} }]
+foreach {pattern move_x move_y} $moves {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] } {
+      lappend registers $inst
+    }
+  }
+  if { ![llength $registers] } {
+    error "eco: ECO_MOVES pattern $pattern matches no register"
+  }
+  set to_x [ord::microns_to_dbu $move_x]
+  set to_y [ord::microns_to_dbu $move_y]
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    set old_net [$clock getNet]
+    set driver [[$old_net getFirstOutput] getInst]
+    if { ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$driver getName] -> tree] } {
+      error "eco: [$inst getName] hangs on [$old_net getName], not on a leaf of the clock tree"
+    }
+    set leaf ""
+    set best ""
+    foreach other [$block getInsts] {
+      if { ![string match clkbuf_leaf_*_$tree [$other getName]] } {
+        continue
+      }
+      lassign [$other getLocation] x y
+      set distance [expr { abs($x - $to_x) + abs($y - $to_y) }]
+      if { $best eq "" || $distance < $best } {
+        set best $distance
+        set leaf $other
+      }
+    }
+    set new_net [[$leaf findITerm Y] getNet]
+    $clock disconnect
+    $clock connect $new_net
+    dict set touched [$old_net getName] 1
+    dict set touched [$new_net getName] 1
+    $inst setLocation $to_x $to_y
+    dict set moved_buffers [$inst getName] 1
+    puts "eco: [$inst getName] moved to ($move_x, $move_y), clocked by [$leaf getName]"
+
+    # buffers on the register's outputs follow it
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      dict set touched [$net getName] 1
+      if { [$iterm getIoType] ne "OUTPUT" } {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set buffer [$load getInst]
+        if { $buffer eq $inst || ![string match BUF* [[$buffer getMaster] getName]] } {
+          continue
+        }
+        $buffer setLocation [expr { $to_x + [[$inst getMaster] getWidth] }] $to_y
+        dict set moved_buffers [$buffer getName] 1
+        touch_nets $buffer
+        puts "eco: [$buffer getName] follows [$inst getName]"
+      }
+    }
+  }
 }
 
 # setup: the combinational cells of register paths short of the setup margin
@@ -328,12 +404,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] 1
-    }
-  }
+  touch_nets $inst
 }
 
 # only the new cells move

@@ -35,11 +35,16 @@ h ECO 4 (87a3ed9)          part.   sign-off         +3.4       0             -1.
 h ECO 5                    part.   route (4)        -11.5 (4)  -0.03 (4)     -15.3 FF  n/a    n/a           clock copies beside the leaf
 h ECO 6                    part.   hold repair      n/a        n/a           n/a       n/a    n/a           57 ps RAM margin, no RAM pin seen
 h two-pass ECO (bff7e91)   part.   sign-off         -4.5       -0.004        +11.8 FF  0      n/a           28 groups pass; one output path
+h ECO pass 3               part.   sign-off         +1.7       0             +12.2 FF  0      n/a           SIGNOFF PASS, 29 groups
 t4, top                    top     global route     +0.0 (3)   0 (3)         +10 (3)   n/a    >10,000 (7)   5,765 hold buffers, stopped
 m8, top                    top     global route     n/a        n/a           n/a       n/a    1             signals on M8: not allowed
 t4 shadow, top             top     global route     n/a        n/a           n/a       n/a    13,929 (8)    M7 counted in full, stopped
 p2, top                    top     placement        -864       -46.5         n/a       n/a    n/a           T_N and T_S in boxes, stopped
 p3, top                    top     placement        -1,136     -58.2         n/a       n/a    n/a           p2 and re-placement, stopped
+t5, top                    top     global route     -13.3 (3)  -0.01 (3)     +10 (3)   n/a    68,183 (9)    channel blockages, stopped
+m8b, top                   top     global route     -131 (3)   -1.40 (3)     +10 (3)   n/a    18,246 (10)   t5 with M8 signals, stopped
+t6, top                    top     global route     n/a        n/a           n/a       n/a    30,301 (11)   no adjustment, stopped
+m8c, top                   top     global route     n/a        n/a           n/a       n/a    16,953 (11)   M8 signals, stopped
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -52,5 +57,7 @@ ingress port decisions and the prefix adder), ``top_grid.rst`` (the top's grid a
 rules, on a GDS of the grid alone. (2) with the loop's 60 ps repair margin. (3) after the tree and its repair, placement parasitics. (4) the flow's extraction of
 the routed database. (5) sign-off's slack, electrical and clocks groups only. (6) stopped at the
 routing group; the count is of its rule violations. (7) the congestion report's cap at iterations
-5 to 15. (8) horizontal overflow at iteration 20.
+5 to 15. (8) horizontal overflow at iteration 20. (9) horizontal, iteration 20. (10) horizontal,
+iteration 5. (11) horizontal, iteration 10; these runs read the routed partition's view, whose
+obstruction leaves the channels 8 um wide where the earlier views left 10 um.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

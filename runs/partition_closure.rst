@@ -314,3 +314,52 @@ through the four chains, SLVT share, clock tree with 58.8 ps of skew and a mean 
 375.4 ps at SS, floorplan), and each fails on its bad input. The copies belong in the clock tree
 step (``flow/hooks/post_cts.tcl``), where the tree's own balancing and the flow's repair after it
 would see them; that reruns the partition from its tree and is left to the next run.
+
+Third ECO pass: the reset synchronizer moved towards ``pilot_ready``
+--------------------------------------------------------------------
+
+The path that the two-pass ECO left open starts at the reset synchronizer, which placement put at
+the partition's east edge (x = 200 um), and ends at ``pilot_ready`` on the west edge. Its wire
+crosses the whole partition through two repeaters (200 to 97 um and 97 to 34 um) and an OR3 that
+drives the last 32 um. The other paths from the synchronizer end at the east outputs, which had
+100 to 129 ps to spare at SS::
+
+    Endpoint               Required    Actual      Slack
+    pilot_ready (output)   603.1302    611.8381    -8.7080 (VIOLATED)
+    cfg_rvalid (output)    677.7302    577.0062   100.7239 (MET)
+    ctx_valid (output)     677.7302    548.6619   129.0682 (MET)
+
+(flow's own timing on the second pass's extraction, which reads 4.2 ps worse than sign-off). On
+placement parasitics, moving the OR3 beside its load gained 1 ps, and a larger OR3 lost 3.5 ps.
+Moving the synchronizer's registers to x = 120 um, with the buffer on their output and the clock
+of the nearest leaf there, gained 57 ps on ``pilot_ready`` and cost the east outputs 10 ps. A third
+ECO pass does this on the second's result (``ECO_MOVES``, ``flow/eco.tcl``), then the usual Vt,
+hold and slew steps: 11 cells added, 38 nets routed again, and 0 routing violations.
+
+The whole sign-off run of its result, ``signoff run signoff/upe_carrier.toml --record``, says
+SIGNOFF PASS with 29 groups passing (frozen, antenna, rebuilt and levels do not apply to the
+partition)::
+
+    setup_slack_ns=0.001683 hold_slack_ns=0.012156 power_mw=30.947 cell_area_um2=3771.5
+    SIGNOFF PASS upe_carrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+===============================  ==============  ==============
+figure                           two passes      three passes
+===============================  ==============  ==============
+setup at SS (sign-off)           -4.5 ps         +1.7 ps
+hold at FF (sign-off)            +11.8 ps        +12.2 ps
+static drop, VDD                 0.61%           0.61%
+clock skew (sign-off)            55.6 ps         55.6 ps
+port skew (sign-off)             26.9 ps         27.0 ps
+SLVT share                       15.36%          15.39% of 29,049
+mutants                          28/30, 19/20    28/30, 19/20
+===============================  ==============  ==============
+
+The project's checks on the published results pass, and each fails on its bad input: the scan
+shift simulation through the four chains, the SLVT share, the clock tree (58.8 ps of skew and
+317.0 to 375.8 ps of insertion at SS, mean 346.4 ps), the floorplan and the withdrawn-macro check.
+The bench's latency distribution over the workload run is the same on the RTL, the synthesized
+netlist and the final netlist (31,493 beats in 7 cycles, 1,489 in 8, 210 in 9).
+
+The setup margin is 1.7 ps, so the partition has none to give to flat timing, where hold inside a
+block can read a few ps worse than alone.

@@ -2,16 +2,16 @@ name,figure,value
 upe_carrier,bench_posted_write_ns,25.1
 upe_carrier,bench_res_per_kcycle,2000
 upe_carrier,bench_writeback_latency_cycles,9
-upe_carrier,cell_area_um2,3770.9
+upe_carrier,cell_area_um2,3771.54
 upe_carrier,core_area_um2,10505.1
 upe_carrier,die_area_um2,11065.4
 upe_carrier,excepted_endpoints,8
 upe_carrier,exceptions,4
-upe_carrier,hold_slack_ns,0.011807
+upe_carrier,hold_slack_ns,0.012156
 upe_carrier,max_delays_ns,4.3636
 upe_carrier,period_ns,0.909
-upe_carrier,power_mw,30.945
-upe_carrier,setup_slack_ns,-0.004487
+upe_carrier,power_mw,30.9473
+upe_carrier,setup_slack_ns,0.001683
 upe_carrier,synth_cells,27465
 upe_carrier,timed_endpoints,11412
-upe_carrier,wire_length_um,185861
+upe_carrier,wire_length_um,186858
