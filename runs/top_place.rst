@@ -366,3 +366,61 @@ the channels or the T_N and T_S logic kept in the strip with the paths that cros
 which is an RTL change (the finalizer's write-back into ``u_regs`` and the register port's reads
 of T_N state); the placement experiments above were kept in the build folder and are not in the
 committed flow.
+
+Top runs of 26 December: write-back slice, channel blockages and the routed partition's view (runs t5, m8b, t6, m8c)
+--------------------------------------------------------------------------------------------------------------------
+
+Every run below started from the same synthesis of the RTL with the write-back slice and the
+enable copy (Shrimp-UPE specification, Top links), in a worktree of commit 3ab9c96, on the views
+of the partition's routed ECO (run h, two passes). None of them reached detailed routing.
+
+Run t5 kept the global placer's logic out of the row channels with soft placement blockages
+outside the slice boxes. The placer honoured them (0 to 6 cells in each channel segment after
+global placement, 20 to 30 before), and T_N and T_S kept more of their registers (951 of 1,557
+and 761 of 878 inside their boxes, against 526 and 131 in run t4). The repair after placement
+then put 4,344 wire buffers on straight lines over the partitions (2,842 in run t4), and
+legalization moved them into the nearest rows, which are the channels (495 to 1,220 cells a
+segment). The tree step stopped on a buffer placed over the middle of a partition, 27 um from the
+nearest row::
+
+    [INFO DPL-0035]  clkbuf_2_2__f_g_link\[3\].u_ctx_row.g_slice.g_gated.g_skid_data.skid_clk
+    [ERROR DPL-0036] Detailed placement failed.
+
+With the legalizer's reach opened in the tree step (``flow/shrimp_upe/clock_trunk.tcl``), the repair
+after the tree ended at -13.3 ps on one endpoint with 5,186 hold buffers. Its global route grew
+worse with each iteration, and it was stopped. Run m8b was t5 with signals on M8 as in run m8.
+
+Runs t6 and m8c went back to the committed placement, t6 with no global-route adjustment on M2
+to M7 and m8c with signals on M8. Both were stopped at iteration 10. Horizontal and vertical
+overflow from the congestion reports:
+
+=======  ===========================================  ================  ================
+run      change                                       iteration 5       iteration 10
+=======  ===========================================  ================  ================
+t4       committed flow, early partition view         21,298 / 274      17,527 / 151
+m8       t4 with M8 signals, early partition view     356 / 44          373 / 14
+t5       channel blockages                            28,096 / 13,045   50,471 / 9,876
+m8b      t5 with M8 signals                           18,246 / 19,380   stopped
+t6       no adjustment on M2 to M7                    45,087 / 4,494    30,301 / 2,451
+m8c      M8 signals                                   10,944 / 3,806    16,953 / 2,096
+=======  ===========================================  ================  ================
+
+The gap between m8 and m8c showed the cause. The global router gave every layer from M2 to M6
+about 15% fewer resources than in runs t4 and m8::
+
+    t4, m8:   M2  Horizontal  1036479  879260  15.17%
+    t6, m8c:  M2  Horizontal   885919  885919   0.00%
+
+The partition's abstract is written with every used layer obstructed over the bounding box of
+its shapes. The early view of run t4 (after the tree, before routing) obstructed y = 1.057 to
+53.483 um and left the 1 um between the partition's rows and its edge free. The routed partition
+has wires there on M2 to M6 (358 M2 shapes along its south edge, 552 along the north, 40 um2 of
+M6 along the south), so its view obstructs y = 0.031 to 54.509 um. The row channels are therefore
+8 um wide, not the 10 um that every top run since the freeze was judged on, and the signals on
+M8 that cleared run m8 do not clear them either.
+
+Not done: a routed top on the changed RTL. The channels need their planned room back before the
+top can route. The partition's own routing can be kept out of a margin along its north and south
+edges (a routing obstruction on M2 to M6, which costs the partition little, since the early view
+had that margin free), and the channels then need more than 10 um, since run t4 overflowed on
+M7 even with them.

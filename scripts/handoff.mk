@@ -1,7 +1,8 @@
 HANDOFF ?= build/handoff
 HANDOFF_FROM ?= build
 HANDOFF_PLATFORM = build/platform/asap7
-HANDOFF_LEVELS = upe_carrier shrimp_upe
+# one level alone: make handoff HANDOFF_LEVELS=upe_carrier
+HANDOFF_LEVELS ?= upe_carrier shrimp_upe
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv \
@@ -30,7 +31,8 @@ handoff: $(HANDOFF)/SHA256SUMS
 # ASAP7 has one set of extraction rules, so one SPEF of each level serves
 # every corner, and its name says so
 $(HANDOFF)/SHA256SUMS: scripts/handoff_manifest.py $(foreach level,$(HANDOFF_LEVELS),$(call handoff_published,$(level))) \
-		$(CARRIER_HANDOFF_SDC) $(TOP_HANDOFF_SDC) build/platform/release.stamp scripts/platform_release.py \
+		$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
+		build/platform/release.stamp scripts/platform_release.py \
 		$(HANDOFF_MODELS)
 	rm -f $@
 	for level in $(HANDOFF_LEVELS); do \

@@ -1,6 +1,18 @@
 source [file join [file dirname [info script]] .. hooks pre_cts.tcl]
 source [file join [file dirname [info script]] partition_limits.tcl]
 
+# A tree buffer placed at the centroid of its sinks can fall over the middle of
+# a partition, 27 um from the nearest row, which is just beyond the legalizer's
+# default reach of 100 rows (DPL-0036 in run t5). Every legalization of this
+# stage may move a cell anywhere on the die (the limits are in um).
+rename detailed_placement detailed_placement_stock
+proc detailed_placement { args } {
+  if { [lsearch -exact $args -max_displacement] < 0 } {
+    lappend args -max_displacement {1000 300}
+  }
+  detailed_placement_stock {*}$args
+}
+
 # Trunk from the clock pin on the south edge, up the channel between the
 # columns, to the crossing with the middle row channel. The tree is built from
 # there, so its root lies at the centre of the partitions' clock pins and of
