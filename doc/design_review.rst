@@ -215,6 +215,16 @@ Weaknesses found since the reviews, and not fixed:
   placer cannot use the keep-out from the LEF alone.
 - The routed ECO keeps the wires of nets that it does not touch, but the detailed router's first
   passes still visit the whole die, so an ECO costs most of a detailed route's time.
+- The write-back slice offers one record at a time, so a record for a link whose holding registers
+  are full holds the next record for any other link. The specification argues that the slice is
+  always empty when the next record comes (one record in 26 cycles, holding registers free within a
+  few), but no test drives a link busy long enough to show the wait.
+- The routed partition's abstract obstructs its whole outline, because its router uses the 1 um
+  between its rows and its edge. The top's row channels then give 8 um to the router, where the
+  views after the partition's tree gave 10 um, and no top global route on the changed RTL
+  converges (runs t5, t6 and m8c).
+- The partition closes setup at SS with 1.7 ps to spare (run h, third ECO pass), which flat timing
+  can eat, since hold and setup inside a block read a few ps worse there than alone.
 - The specification first stated that the accumulator's write buffer is never read by a following
   run of the same user. The retiming showed the case (user A, one beat of B, then A at full rate),
   the forwarding path was kept, and the specification's argument was corrected.

@@ -3,11 +3,9 @@ Shrimp-UPE integration notes
 
 Shrimp-UPE is delivered to chip integration as one hard block, ``shrimp_upe``, of 489.24 x 244.62 um on ASAP7. It contains eight placed copies of the hardened carrier partition ``upe_carrier``, with six ``fakeram_256x64`` macros in each, and one ``fakeregfile_128x64`` at the top. Its ports, streams and registers are defined in the Shrimp-UPE interface specification, and its function in the Shrimp-UPE specification.
 
-The block is not signed off. Each miss stands in ``signoff/pending`` with its figure. Measured figures below come from the routed run, which is the top of commit 2618a7d on the freeze run's partition after its routed ECO (commit 687df9c), recorded in the run record "Routed pass of both levels". Its published results under ``build/upe_carrier`` and ``build/shrimp_upe`` are the ones that ``make handoff`` gathers.
+The block is not signed off as a whole. The partition ``upe_carrier`` is signed off on the changed RTL: its whole sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c, project record "Partition closure: accumulate loop and routed ECO"), and ``make`` publishes it under ``build/upe_carrier``. The top ``shrimp_upe`` has not been routed on the changed RTL (65-bit pilot beat, link slices, write-back slice, denser M8 and M9 grid), so no top views of that RTL exist, and ``make handoff HANDOFF_LEVELS=upe_carrier`` gathers the partition's views alone. Each miss stands in ``signoff/pending`` with its figure.
 
-Three changes after the routed run are in progress: the 65-bit pilot beat (``pilot_data[519:0]`` at the top, ``pilot_data[64:0]`` at the partition), register slices on the top's readout and configuration links, and a denser M8 and M9 grid. Where they change a figure, this document gives the new design as the specification fixes it and marks the figure *(final run)*. Such a figure has not been measured.
-
-The partition has since been routed on the changed RTL (run h with the two-pass routed ECO of commit bff7e91, project record "Partition closure: accumulate loop and routed ECO"), and ``make`` publishes it under ``build/upe_carrier``; the top has not, so ``make handoff`` has no top of the changed RTL to gather yet.
+Top figures below that come from the routed pass on the frozen RTL (top of commit 2618a7d, project record "Routed pass of both levels") are marked *(routed pass)*. Where the changed RTL alters them, this document gives the design as the specification fixes it and marks the figure *(final run)*. Such a figure has not been measured.
 
 Views
 -----
@@ -54,14 +52,14 @@ Views
 
 The kit has one set of extraction rules, a single density model with no corner variants, so one extraction serves the slow, typical and fast corners, as it does in sign-off. Each level therefore has one SPEF, and its name says so. The partition's SPEF is read once for each of ``u_carrier0`` to ``u_carrier7``, with ``read_spef -path``.
 
-``constraints/LEVEL.sdc`` selects its mode by the variable ``SIGNOFF_MODE`` and places every port delay at the mean clock arrival at the port registers, which it measures on the layout with the sign-off command's procedures. The hand-off SDCs stand alone. ``flow/handoff_sdc.tcl`` reads the project's SDC on the routed database with its SPEF and all three corners loaded and writes it out with ``write_sdc``, so each port delay names a reference register (``-reference_pin``) that lies near the mean arrival at every corner. Sign-off measures one corner a session and can choose another register, but both lie within the port registers' largest offset from their mean arrival, which the partition's sign-off measured as 26.3 ps in the routed run. The reason for each exception is given beside it in ``constraints/``.
+``constraints/LEVEL.sdc`` selects its mode by the variable ``SIGNOFF_MODE`` and places every port delay at the mean clock arrival at the port registers, which it measures on the layout with the sign-off command's procedures. The hand-off SDCs stand alone. ``flow/handoff_sdc.tcl`` reads the project's SDC on the routed database with its SPEF and all three corners loaded and writes it out with ``write_sdc``, so each port delay names a reference register (``-reference_pin``) that lies near the mean arrival at every corner. Sign-off measures one corner a session and can choose another register, but both lie within the port registers' largest offset from their mean arrival, which the partition's sign-off measured as 27.0 ps in run h. The reason for each exception is given beside it in ``constraints/``.
 
-The kit ships ``fakeram_256x64`` and ``fakeregfile_128x64`` as abstracts without layout. Both GDS files contain them as empty cells at their placements (the routed run's top GDS has no shapes in either cell), so their layouts must come with the memory release at chip assembly.
+The kit ships ``fakeram_256x64`` and ``fakeregfile_128x64`` as abstracts without layout. Both GDS files contain them as empty cells at their placements (the routed pass's top GDS has no shapes in either cell), so their layouts must come with the memory release at chip assembly.
 
 Pins
 ----
 
-The top's pins, read from its LEF in the routed run, lie on the die edge. The core is inset by 1.08 um.
+The top's pins, read from its LEF in the routed pass, lie on the die edge. The core is inset by 1.08 um.
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +139,9 @@ The top's pins, read from its LEF in the routed run, lie on the die edge. The co
      - ``u_carrier7``
      - (217.728, 1.200)
 
-Every partition is placed R0. The pilot buses of carriers 4 to 7 reach the east column through the row channels, with no register at the top. In the routed run each carrier has 66 pilot pins for the 64-bit beat. The 65-bit beat adds ``pilot_data[65c+64]`` to each group, and carrier c's bits become ``pilot_data[65c+64:65c]``. Their positions *(final run)* follow the same groups.
+Every partition is placed R0. The pilot buses of carriers 4 to 7 reach the east column through the row channels, with no register at the top. In the routed pass each carrier has 66 pilot pins for the 64-bit beat. The 65-bit beat adds ``pilot_data[65c+64]`` to each group, and carrier c's bits become ``pilot_data[65c+64:65c]``. Their positions *(final run)* follow the same groups.
 
-The partition is 202.752 x 54.576 um. Its pins, read from its LEF in the routed run, are on M4:
+The partition is 202.752 x 54.576 um. Its pins, read from its LEF of run h, are on M4:
 
 .. list-table::
    :header-rows: 1
@@ -152,24 +150,24 @@ The partition is 202.752 x 54.576 um. Its pins, read from its LEF in the routed 
    * - ports
      - edge
      - y (um)
-   * - ``pilot_valid``, ``pilot_ready``, ``pilot_data[63:0]`` (``[64:0]`` *(final run)*)
+   * - ``pilot_valid``, ``pilot_ready``, ``pilot_data[64:0]``
      - west
-     - 5.47 to 39.46
+     - 11.72 to 36.40
    * - ``cfg_valid``, ``cfg_ready``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_rvalid``, ``cfg_rdata[31:0]``
      - east
-     - 2.11 to 33.98
+     - 3.56 to 29.77
    * - ``ctx_valid``, ``ctx_ready``, ``ctx_tag[2:0]``, ``ctx_data[31:0]``
      - east
-     - 35.71 to 39.17
+     - 35.72 to 39.18
    * - ``clk``, ``rst_n``
      - east
-     - 19.30 and 21.98
+     - 19.31 and 19.40
    * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
      - east
-     - 18.91 to 19.49
+     - 18.92 to 19.60
    * - ``scan_out[3:0]``
      - east
-     - 35.33 to 35.62
+     - 35.34 to 35.63
 
 Clocks and resets
 -----------------
@@ -255,26 +253,26 @@ net      x (um), k = 0 to 11         y (um)                            bumps
 ``VSS``  11.08 + 40k                 51.08 + 50j, j = 0 to 3           48
 =======  ==========================  ================================  ========
 
-This is the pattern that the routed run's sign-off assumed. The new grid will be fed from a pattern derived with it *(final run)*.
+This is the pattern that the routed pass's sign-off assumed. The new grid will be fed from a pattern derived with it *(final run)*.
 
 The static drop limit is 2.5% of the supply on each rail, with 1.2 mW for each macro. The drops of the two levels add, so the limit is shared:
 
 =========  =======  ===================================================================
-level      share    routed run
+level      share    measured
 =========  =======  ===================================================================
-partition  0.8%     0.71% (5.0 mV), fed where the top's M7 straps cross its M6 straps
-top        1.7%     17.5% on ``VDD`` (122 mV) and 12.6% on ``VSS``, not met
+partition  0.8%     0.61% (4.27 mV), fed where the top's M7 straps cross its M6 straps (run h)
+top        1.7%     17.5% on ``VDD`` and 12.6% on ``VSS`` *(routed pass)*, not met
 total      2.5%
 =========  =======  ===================================================================
 
-Sign-off counts each partition at 30.5 mW (routed run, of which 26.0 mW is the six RAMs at their Liberty power plus 1.2 mW each).
+Sign-off counts each partition at 30.95 mW (run h, of which about 26 mW is the six RAMs at their Liberty power plus 1.2 mW each).
 
 Keep-out
 --------
 
-The keep-out K is reserved for the chip's process and voltage monitor. It spans x = 440.064 to 489.24 um and y = 48.912 to 195.696 um (49.18 x 146.78 um, 6.03% of the outline) and is centred on the east edge. In the block's database it is a hard placement blockage and a routing obstruction on M1 to M7, and the project's floorplan check found no instance in it in the routed run. The top's M8 and M9 straps continue over it. The monitor can therefore be placed in K on M1 to M7, and it must leave M8 and M9 to the block's grid.
+The keep-out K is reserved for the chip's process and voltage monitor. It spans x = 440.064 to 489.24 um and y = 48.912 to 195.696 um (49.18 x 146.78 um, 6.03% of the outline) and is centred on the east edge. In the block's database it is a hard placement blockage and a routing obstruction on M1 to M7, and the project's floorplan check found no instance in it in the routed pass. The top's M8 and M9 straps continue over it. The monitor can therefore be placed in K on M1 to M7, and it must leave M8 and M9 to the block's grid.
 
-The LEF of the routed run does not show K, because its obstructions cover the whole outline. Until the abstract is written with K open on M1 to M7, a chip-level placer sees K as blocked.
+The top LEF of the routed pass does not show K, because its obstructions cover the whole outline. Until the abstract is written with K open on M1 to M7, a chip-level placer sees K as blocked.
 
 Layers
 ------
@@ -291,7 +289,7 @@ M8 and M9 carry power only. The chip can route no signal across the block, since
 Scan and test modes
 -------------------
 
-The block has 36 scan chains. Chains 0 to 31 belong to the partitions, with ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` for partition c. Chains 32 to 34 belong to the top on ``clk``, and chain 35 to the top on ``reg_clk``. No chain crosses a clock domain or ends on a synchronizer's first stage. Lengths in the routed run:
+The block has 36 scan chains. Chains 0 to 31 belong to the partitions, with ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` for partition c. Chains 32 to 34 belong to the top on ``clk``, and chain 35 to the top on ``reg_clk``. No chain crosses a clock domain or ends on a synchronizer's first stage. Lengths in the routed pass:
 
 =========  ==========  ===========  ==========
 chains     level       clock        flops
@@ -351,7 +349,8 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- Setup at the top misses by 667 ps at SS and hold by 58.6 ps in the routed run, and 513 pins exceed the slew limit. The link slices of the new design address the long readout nets *(final run)*.
-- The top's static drop is 17.5% against its 1.7% share, and the top's GDS has DRC markers at the via stacks from its rails to the M7 straps. The new grid and rail connections address both *(final run)*.
+- The top has not been routed on the changed RTL. Its global route does not converge in the row channels, which the partition's routed view leaves 8 um wide, because the partition routes in the 1 um between its rows and its edge. A partition that keeps that margin free, and wider channels, are the next step. Until then there is no top GDS, netlist, SPEF or timing view of the changed RTL.
+- The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
+- The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.
 - Pin positions, scan lengths and the grid change with the 65-bit beat, the link slices and the new grid, as marked above.

@@ -885,7 +885,21 @@ The regs run measures ``posted_write_ns``, the mean time of a posted context wri
 
 The testbench observes the accumulator writes through its own model of ``fakeram_256x64`` and does not name the design's internals.
 
+Every run also prints the distribution of the write-back latency, one ``LATENCY cycles=N count=M`` line for each latency seen, and ``scripts/latency_table.py`` tabulates it and fails above 9 cycles. Over the workload run the distribution is the same on the RTL and on the partition's synthesized and final netlists, which sign-off's gate-level bench simulates inside the top's RTL (partition run h with three routed ECO passes, commit ecb945c):
+
+=============  =======  =========================  ===================
+cycles         RTL      partition, synthesized     partition, final
+=============  =======  =========================  ===================
+7              31,493   31,493                     31,493
+8              1,489    1,489                      1,489
+9              210      210                        210
+beats checked  33,192   33,192                     33,192
+worst case     9        9                          9
+=============  =======  =========================  ===================
+
+The worst case is the same 9 cycles as before the changes after freeze, since the write-back slice and the enable copy lie at the top, behind the accumulator writes. The other runs also reach 9 at most, and the back-to-back one-beat users case reaches it most often (4,708 of 11,287 beats). The top's synthesized netlist and its netlist after the clock tree of run t6, simulated with the partitions as RTL, give the same distribution. The top has no final netlist of the changed RTL, because it has not been routed.
+
 Status
 ------
 
-The floorplan figures are the architecture's estimates. The register-port rate, the landing delay, the read latencies with the link slices, the bank windows and the window for start-position changes are derived here and have not been measured. The testbench exercises the register handshake and its resets. The regs run measures a posted write at 25.1 ns, and the envelope case, which rewrites idle banks on all carriers with runs of 3.125 beats a stream on average, passes with writes 27.4 ns apart on average. It does not run at the 30 ns write that the derivation takes, where its plan would fail. The partition's drop analysis fed at the M7 crossings gave 0.71% in the freeze run. On the changed RTL, the partition of run h with its two-pass routed ECO gave 0.61% on VDD, +11.8 ps of hold at FF and -4.5 ps of setup at SS on one output path, ``pilot_ready`` from the reset synchronizer (project record "Partition closure: accumulate loop and routed ECO"); every other sign-off group passes. The top has not been routed on the changed RTL (project record "Top placement, buffering and clock trunk").
+The floorplan figures are the architecture's estimates. The register-port rate, the landing delay, the read latencies with the link slices, the bank windows and the window for start-position changes are derived here and have not been measured. The testbench exercises the register handshake and its resets. The regs run measures a posted write at 25.1 ns, and the envelope case, which rewrites idle banks on all carriers with runs of 3.125 beats a stream on average, passes with writes 27.4 ns apart on average. It does not run at the 30 ns write that the derivation takes, where its plan would fail. The partition's drop analysis fed at the M7 crossings gave 0.71% in the freeze run. On the changed RTL, the partition of run h with its three routed ECO passes gave 0.61% on VDD, +12.2 ps of hold at FF and +1.7 ps of setup at SS, and its whole sign-off run passes (project record "Partition closure: accumulate loop and routed ECO"). The top has not been routed on the changed RTL, because its global route does not converge in the 8 um that the routed partition's view leaves in each row channel (project record "Top placement, buffering and clock trunk").

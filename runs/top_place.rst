@@ -424,3 +424,17 @@ top can route. The partition's own routing can be kept out of a margin along its
 edges (a routing obstruction on M2 to M6, which costs the partition little, since the early view
 had that margin free), and the channels then need more than 10 um, since run t4 overflowed on
 M7 even with them.
+
+The top's groups that need no routed database were run on the synthesized netlist with the
+database after the tree of run t6 standing in for the final one (``signoff run --only``, copies
+placed by hand and removed afterwards). They pass, so the 42 register mismatches of the routed
+pass's rtl group no longer appear on the changed RTL::
+
+    PASS  equiv        6 of 6 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  crossings    7 of 7 items passed, 33 s
+    PASS  rtl          6 of 6 items passed, 42 s
+    PASS  gatesim      22 of 22 items passed, 131 s
+
+The gate-level bench's workload run on both netlists gives the RTL's latency distribution (31,493
+beats in 7 cycles, 1,489 in 8, 210 in 9).
