@@ -181,9 +181,22 @@ Weaknesses found since the reviews, and not fixed:
   once. These figures come from mutant runs before the last two RTL changes (the ingress port
   register and the prefix adder). On the RTL of those changes the partition's sign-off run of run h
   caught 28 of 30 and 19 of 20; its survivors are the stage-2 clock-gate enable of ``u_corr`` stuck
-  on (once in each draw) and the reset value of ``fetch3_valid_q`` stuck at 1. The top's mutant run
-  in the CI dry run of commit e71f124 caught 27 of 30 and 15 of 20, and its survivors are those
-  named above.
+  on (once in each draw) and the reset value of ``fetch3_valid_q`` stuck at 1. Neither changes
+  what the block shows. With the gate held open the stage-2 registers also load in cycles without
+  data, from stage-1 registers that have not changed, and their readers load from them only in
+  data cycles. A reset value of 1 in ``fetch3_valid_q`` makes ``stored_fine_q`` load once more at
+  the first edge after reset, and that word is never selected, since the seen bitmaps are clear.
+  Mutated copies of the RTL passed all 11 bench runs, and a trace of every partition output and
+  every RAM pin, with random initial state, matched the original cycle for cycle. The neighbouring
+  mutants (enable stuck at 0, next value stuck at 0) fail every run. No equivalence proof was run,
+  so these rest on the argument and the traces, and a black-box bench cannot kill them. The top's mutant run
+  in the CI dry run of commit 2897d2c, on the RTL with the write-back slice, caught 27 of 30 and 15
+  of 20. Its survivors are the arbiter's ``later_following``, the reorder buffer's
+  ``claimed_at_head``, the finalizer's ``gain_candidate`` step match, ``u_regs.prefer_post``
+  inverted, the link slice load, the link gate and the ``wb_pending`` clear of ``u_regs`` named
+  above, and the load condition of a link's ``wb_user_held`` stuck at 1. That register then follows
+  the write-back slice's output until the link takes the record, which changes nothing while the
+  slice is empty whenever a link is loaded, as the specification argues under Top links.
 - The reorder buffer skips a disabled carrier's waiting position only after its enable bit has been
   clear for two cycles, because the arbiter grants from a mask up to three cycles old. A directed
   test of that race passes with and without the two-cycle rule, so the rule rests on the cycle

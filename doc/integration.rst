@@ -56,6 +56,13 @@ The kit has one set of extraction rules, a single density model with no corner v
 
 The kit ships ``fakeram_256x64`` and ``fakeregfile_128x64`` as abstracts without layout. Both GDS files contain them as empty cells at their placements (the routed pass's top GDS has no shapes in either cell), so their layouts must come with the memory release at chip assembly.
 
+Memory release platform
+-----------------------
+
+The memory release withdraws ``fakeram_256x128``. ``scripts/platform_release.py`` (``make platform``) builds the release platform from the kit's installed ASAP7 platform by copying it whole and then removing what belongs to the withdrawn macro: whole files named after it, its ``MACRO`` in a LEF that holds several macros, its ``cell`` in a Liberty library, its ``module`` in a Verilog model, its cell in a layout, and its name in the platform's make settings. On the installed kit this removes three files, ``lef/fakeram_256x128.lef``, ``lib/NLDM/fakeram_256x128.lib`` and ``verilog/fakeram_256x128.v``. The script then searches the copy again and fails if the name is left anywhere.
+
+Nothing else is changed. The technology LEF, the standard-cell views, the extraction rules, the DRC deck and the other macros are the kit's own files, so the kit's decks apply to the release platform as they do to the kit. The withdrawn macro is instantiated nowhere in the design, and ``scripts/check_withdrawn.py`` checks the final netlists, the LEF set and the GDS for it.
+
 Pins
 ----
 
