@@ -54,6 +54,9 @@ export MAX_ROUTING_LAYER = M7
 # counts the M7 tracks under the M8 straps (flow/hooks/fastroute.tcl)
 export GLOBAL_ROUTE_SHADOW_LAYER = M8
 export ROUTING_LAYER_ADJUSTMENT = 0.10
+# The top's global route must end without overflow. With it, the detailed
+# router would take hours on the 10,000 and more overflows of runs t4 to t6.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Top nets run through the channels between partitions and beside the
 # keep-out, where the global route gave one net of 90 um between its pins
