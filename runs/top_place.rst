@@ -438,3 +438,12 @@ pass's rtl group no longer appear on the changed RTL::
 
 The gate-level bench's workload run on both netlists gives the RTL's latency distribution (31,493
 beats in 7 cycles, 1,489 in 8, 210 in 9).
+
+Where run t6 overflowed. At iteration 10, 30,301 horizontal overflows lay between x = 300 and
+420 um, two thirds of them between y = 40 and 70 um, around the south row channel (55.8 to
+63.8 um) with the row slices of carriers 2 and 3 and over the partitions on either side of it.
+The nets that recur most are the configuration requests into the corridor slices
+(``g_link[*].cfg_corr_request``, ``u_cfg_corr.in_data``), the readout beats out of the row slices
+(``ctx_row_beat``), the read returns (``ret_row_data``, ``u_regs.read_data``) and the register
+port's link clocks: the links of carriers 2 and 3 leave the row slices eastwards along the
+south channel and turn north or south into the corridor at its east end.
