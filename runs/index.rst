@@ -45,6 +45,8 @@ t5, top                    top     global route     -13.3 (3)  -0.01 (3)     +10
 m8b, top                   top     global route     -131 (3)   -1.40 (3)     +10 (3)   n/a    18,246 (10)   t5 with M8 signals, stopped
 t6, top                    top     global route     n/a        n/a           n/a       n/a    30,301 (11)   no adjustment, stopped
 m8c, top                   top     global route     n/a        n/a           n/a       n/a    16,953 (11)   M8 signals, stopped
+t7, top                    top     global route     +0.5 (3)   0 (3)         +10 (3)   n/a    25,479 (11)   carrier 2 slices mid channel
+t8, top                    top     global route     +0.9 (3)   0 (3)         +10 (3)   n/a    41,205 (12)   t7, 150 um slice boxes
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -59,5 +61,6 @@ the routed database. (5) sign-off's slack, electrical and clocks groups only. (6
 routing group; the count is of its rule violations. (7) the congestion report's cap at iterations
 5 to 15. (8) horizontal overflow at iteration 20. (9) horizontal, iteration 20. (10) horizontal,
 iteration 5. (11) horizontal, iteration 10; these runs read the routed partition's view, whose
-obstruction leaves the channels 8 um wide where the earlier views left 10 um.
+obstruction leaves the channels 8 um wide where the earlier views left 10 um. (12) horizontal,
+iteration 15.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

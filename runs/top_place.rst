@@ -447,3 +447,20 @@ The nets that recur most are the configuration requests into the corridor slices
 (``ctx_row_beat``), the read returns (``ret_row_data``, ``u_regs.read_data``) and the register
 port's link clocks: the links of carriers 2 and 3 leave the row slices eastwards along the
 south channel and turn north or south into the corridor at its east end.
+
+Runs t7 and t8 moved the row slices of carrier 2 into the middle channel, whose east half carried
+no link (``row_channel`` = 0, 0, 1, 2 in ``scripts/floorplan.py``), and t8 also widened the row
+slice boxes from 60 to 150 um, to spread their pins. Both met setup and hold after the tree
+(+0.5 and +0.9 ps, about 4,300 hold buffers), and neither global route came near convergence:
+
+=======  ========================================  ================  ================  ================
+run      change                                    iteration 5       iteration 10      iteration 15
+=======  ========================================  ================  ================  ================
+t7       carrier 2's row slices in the middle      34,266 / 581      25,479 / 384      stopped
+t8       t7 with 150 um row slice boxes            40,993 / 1,007    25,318 / 497      41,205 / 1,192
+=======  ========================================  ================  ================  ================
+
+The overflow of t7 spread over both channels beside the row slices (x = 300 to 420 um), on the
+same link nets as in t6. Neither the links' share of a channel nor the density of the slice boxes
+is the cause alone. The floorplan itself has to give the channels more room. Both experiments
+were run from a worktree and are not in the committed floorplan.
