@@ -63,10 +63,10 @@ SIGNOFF_STEPS = signoff-upe_carrier signoff-shrimp_upe scan-sim-upe_carrier scan
 	check-withdrawn-final check-withdrawn-final-bad check-floorplan-final check-floorplan-bad \
 	latency-table latency-table-bad
 
-# the top is a step of its own, so that a top that does not route leaves the
-# partition's sign-off and checks to run, and fails every step that needs it
+# the top is a step of its own, after the partition's sign-off, so that a top
+# that does not route fails only the steps that need it
 signoff: publish-upe_carrier
-	scripts/ci_checks.sh publish-shrimp_upe $(SIGNOFF_STEPS)
+	scripts/ci_checks.sh signoff-upe_carrier publish-shrimp_upe $(filter-out signoff-upe_carrier,$(SIGNOFF_STEPS))
 
 signoff-upe_carrier:
 	$(SIGNOFF) run signoff/upe_carrier.toml -j $(SIGNOFF_CORES) --out build/signoff/upe_carrier

@@ -45,6 +45,7 @@ t5, top                    top     global route     -13.3 (3)  -0.01 (3)     +10
 m8b, top                   top     global route     -131 (3)   -1.40 (3)     +10 (3)   n/a    18,246 (10)   t5 with M8 signals, stopped
 t6, top                    top     global route     n/a        n/a           n/a       n/a    30,301 (11)   no adjustment, stopped
 m8c, top                   top     global route     n/a        n/a           n/a       n/a    16,953 (11)   M8 signals, stopped
+clean make signoff         both    top global route n/a        n/a           n/a       n/a    not ended     partition identical, stopped
 t7, top                    top     global route     +0.5 (3)   0 (3)         +10 (3)   n/a    25,479 (11)   carrier 2 slices mid channel
 t8, top                    top     global route     +0.9 (3)   0 (3)         +10 (3)   n/a    41,205 (12)   t7, 150 um slice boxes
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
@@ -55,7 +56,8 @@ the top's floorplan fault), ``freeze_pass.rst`` (both levels on the frozen RTL a
 routed ECO, the top's global-route settings, rail stacks and detailed route, both levels' sign-off).
 ``partition_closure.rst`` (the accumulate loop's placement, the ECO that keeps untouched wires, the
 ingress port decisions and the prefix adder), ``top_grid.rst`` (the top's grid and bumps),
-``top_place.rst`` (the top's placement, buffering and clock trunk). (1) markers beyond the stock
+``top_place.rst`` (the top's placement, buffering and clock trunk), ``clean_signoff.rst`` (a
+``make signoff`` from a fresh clone). (1) markers beyond the stock
 rules, on a GDS of the grid alone. (2) with the loop's 60 ps repair margin. (3) after the tree and its repair, placement parasitics. (4) the flow's extraction of
 the routed database. (5) sign-off's slack, electrical and clocks groups only. (6) stopped at the
 routing group; the count is of its rule violations. (7) the congestion report's cap at iterations

@@ -78,7 +78,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 | command | what it does |
 |---|---|
 | `make` | builds both levels to GDS and publishes results and views under `build/upe_carrier` and `build/shrimp_upe` (netlists, database, GDS, SPEF, SDC, the partition's LEF and Liberty at slow, typical and fast, each written in a session of its own) |
-| `make signoff` | the partition to GDS, then the top as a step of its own, then `signoff` on both levels, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow, so while the top does not route, its step and every step that needs it fail and the partition's steps still run |
+| `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow, so while the top does not route, its step and every step that needs it fail and the partition's steps still run |
 | `make ci` | the test command (23 minutes in a clean clone of 2897d2c with an empty HOME on 8 cores, 14 of 14 steps passing, 11 minutes of them the top's bench): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
@@ -128,6 +128,9 @@ figure and attempts):
   clock tree, and the withdrawn-macro check on the top's final results need a routed top and were
   not run on the changed RTL. The top's rtl, equiv, crossings and structure groups pass on its
   synthesized netlist and its database after the tree.
+- A `make signoff` in a fresh clone of 41760fb rebuilt the partition to the same final netlist
+  and Liberty views as the signed-off one, and was stopped while the top's global route was still
+  iterating after 85 minutes (`runs/clean_signoff.rst`).
 - Release 1.0 and the top's hand-off views wait for a routed top. `make handoff HANDOFF_LEVELS=upe_carrier`
   gathers the partition's views with their checksums.
 - Two cases of the second plan review are settled by the two load-state banks and the software
