@@ -45,7 +45,7 @@ t5, top                    top     global route     -13.3 (3)  -0.01 (3)     +10
 m8b, top                   top     global route     -131 (3)   -1.40 (3)     +10 (3)   n/a    18,246 (10)   t5 with M8 signals, stopped
 t6, top                    top     global route     n/a        n/a           n/a       n/a    30,301 (11)   no adjustment, stopped
 m8c, top                   top     global route     n/a        n/a           n/a       n/a    16,953 (11)   M8 signals, stopped
-clean make signoff         both    top global route n/a        n/a           n/a       n/a    not ended     partition identical, stopped
+clean make signoff         both    top GR           n/a        n/a           n/a       n/a    not ended     partition identical, stopped
 t7, top                    top     global route     +0.5 (3)   0 (3)         +10 (3)   n/a    25,479 (11)   carrier 2 slices mid channel
 t8, top                    top     global route     +0.9 (3)   0 (3)         +10 (3)   n/a    41,205 (12)   t7, 150 um slice boxes
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
