@@ -28,7 +28,7 @@ the overflow and began a second round of extra iterations::
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_regs.g_link\[3\].link_clk
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_trunk_net_2
 
-The run was stopped there at 04:05, because the session's time for landing was near. The top was
+The run was stopped there at 04:00, because the session's time for landing was near. The top was
 a step ahead of the partition's sign-off in that commit's ``make signoff``, so the partition's
 sign-off and the project's checks did not run in this clone. The target now runs the partition's
 sign-off first. Not run here: the sign-off of either level, the scan, SLVT, flat-timing,
