@@ -28,3 +28,62 @@ set corner $::env(CORNERS)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# The top's horizontal wires need more tracks than its channels hold, so the
+# partition's view blocks only the metal that it uses on these layers, and the
+# top routes in the free tracks above it.
+if { [info exists ::env(ABSTRACT_OPEN_LAYERS)] } {
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set detailed $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_detailed.lef
+  write_abstract_lef -bloat_factor 0 $detailed
+
+  set shapes [dict create]
+  set layer ""
+  set in_obs 0
+  set stream [open $detailed]
+  while { [gets $stream line] >= 0 } {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS { set in_obs 1 }
+      END { set in_obs 0 }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if { $in_obs && $layer in $::env(ABSTRACT_OPEN_LAYERS) } {
+          dict lappend shapes $layer $line
+        }
+      }
+    }
+  }
+  close $stream
+  file delete $detailed
+
+  set stream [open $lef]
+  set lines [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  set stream [open $lef w]
+  set in_obs 0
+  set layer ""
+  foreach line $lines {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS { set in_obs 1 }
+      END { set in_obs 0 }
+      LAYER { set layer [lindex $words 1] }
+    }
+    if { $in_obs && [lindex $words 0] eq "RECT" && $layer in $::env(ABSTRACT_OPEN_LAYERS) } {
+      if { ![dict exists $shapes $layer] } {
+        error "abstract: no $layer shapes in the detailed view"
+      }
+      foreach shape [dict get $shapes $layer] {
+        puts $stream $shape
+      }
+      dict unset shapes $layer
+      continue
+    }
+    puts $stream $line
+  }
+  close $stream
+  if { [dict size $shapes] > 0 } {
+    error "abstract: no obstruction on [dict keys $shapes] in the view"
+  }
+}

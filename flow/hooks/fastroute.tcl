@@ -19,12 +19,33 @@ if { [env_var_exists_and_non_empty GLOBAL_ROUTE_SHADOW_LAYER] } {
 # recovery), which stops on any overflow that the first one left (GRT-0116)
 # even where that one was allowed; the incremental routes allow it too, and
 # the detailed router takes the few overflowed edges.
+#
+# The global router merges all obstructions of a block on one layer into
+# their bounding box. The partition's view blocks only the M6 metal that it
+# uses, and the top's horizontal wires need the free M6 tracks above it, so
+# these masters are taken as cells while the global router runs, which then
+# counts their obstructions shape by shape.
 if { [info commands ::orfs_global_route] eq "" } {
   rename ::global_route ::orfs_global_route
   proc ::global_route { args } {
     if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
       lappend args -allow_congestion
     }
-    return [uplevel 1 [list ::orfs_global_route {*}$args]]
+    set masters {}
+    if { [env_var_exists_and_non_empty GLOBAL_ROUTE_OPEN_MASTERS] } {
+      foreach name $::env(GLOBAL_ROUTE_OPEN_MASTERS) {
+        set master [[ord::get_db] findMaster $name]
+        if { $master eq "NULL" } {
+          error "global_route: no master $name"
+        }
+        $master setType CORE
+        lappend masters $master
+      }
+    }
+    set failed [catch { uplevel 1 [list ::orfs_global_route {*}$args] } result options]
+    foreach master $masters {
+      $master setType BLOCK
+    }
+    return -options $options $result
   }
 }

@@ -39,4 +39,6 @@ export ACCUM_LOOP_MARGIN = 60
 # routing; at the platform's 0.25 the global route left 112 overflows above the
 # accumulator pairs and at 0.15 one, which stops the flow's later incremental route
 export MAX_ROUTING_LAYER = M6
+# the top routes across the partition in its free M6 tracks
+export ABSTRACT_OPEN_LAYERS = M6
 export ROUTING_LAYER_ADJUSTMENT = 0.10
