@@ -232,10 +232,11 @@ Weaknesses found since the reviews, and not fixed:
   are full holds the next record for any other link. The specification argues that the slice is
   always empty when the next record comes (one record in 26 cycles, holding registers free within a
   few), but no test drives a link busy long enough to show the wait.
-- The routed partition's abstract obstructs its whole outline, because its router uses the 1 um
-  between its rows and its edge. The top's row channels then give 8 um to the router, where the
-  views after the partition's tree gave 10 um, and no top global route on the changed RTL
-  converges (runs t5, t6 and m8c).
+- The top's horizontal wires cross the partitions on M6, in the tracks that the partition's own
+  M6 wires leave free, because the row channels alone (8 um once the partition routes in the 1 um
+  between its rows and its edge) did not let any global route of the top converge (runs t3 to t8).
+  A top wire there can run beside a partition wire for the partition's whole width, and that
+  coupling is in neither level's extraction, so flat timing does not see it.
 - The partition closes setup at SS with 1.7 ps to spare (run h, third ECO pass), which flat timing
   can eat, since hold and setup inside a block read a few ps worse there than alone.
 - The specification first stated that the accumulator's write buffer is never read by a following

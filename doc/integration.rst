@@ -244,7 +244,7 @@ other ports                0.600 ns         2.3 ns
 ``rst_n``                  0.364 ns bound   4.0 ns bound
 =========================  ===============  ==============
 
-The Liberty and LEF views of both levels are written by ``flow/abstract.tcl`` from the routed database and its SPEF, with the clocks propagated and a source latency of 0, in one OpenROAD session for each corner. With several corners loaded, every view would take the slow clock-to-output. The port driver is left out while the views are written, because ``write_timing_model`` would add it to every arc (about 25 ps), and the chip's own cells drive these pins. The top was built on the partition's views, so its Liberty carries the partitions as they appear in theirs. ``write_abstract_lef -bloat_occupied_layers`` turns every layer that holds a shape into one obstruction over the whole outline, so the LEF of each level obstructs M1 to M9 (the partition's M1 to M6) across its whole area, the keep-out included.
+The Liberty and LEF views of both levels are written by ``flow/abstract.tcl`` from the routed database and its SPEF, with the clocks propagated and a source latency of 0, in one OpenROAD session for each corner. With several corners loaded, every view would take the slow clock-to-output. The port driver is left out while the views are written, because ``write_timing_model`` would add it to every arc (about 25 ps), and the chip's own cells drive these pins. The top was built on the partition's views, so its Liberty carries the partitions as they appear in theirs. ``write_abstract_lef -bloat_occupied_layers`` turns every layer that holds a shape into one obstruction over the whole outline, so the top's LEF obstructs M1 to M9 across its whole area, the keep-out included. The partition's LEF obstructs M1 to M5 in the same way, but on M6 it obstructs only the partition's own metal, shape by shape (``ABSTRACT_OPEN_LAYERS``), so that the top can route across the partition in the free M6 tracks. A tool that reads the partition's LEF must take its M6 obstructions as they stand. The OpenROAD global router merges all obstructions of a block on one layer into their bounding box, so the top's flow takes the partition as a cell while the global router runs (``flow/hooks/fastroute.tcl``).
 
 Power
 -----
@@ -291,7 +291,7 @@ level            signal routing  rails   straps      pins
 ``shrimp_upe``   M2 to M7        M1, M2  M7, M8, M9  signals M4 and M5, supply M9
 ===============  ==============  ======  ==========  ============================
 
-M8 and M9 carry power only. The chip can route no signal across the block, since its LEF obstructs every layer up to M9.
+M8 and M9 carry power only. The chip can route no signal across the block, since its LEF obstructs every layer up to M9. Inside the block, the top's horizontal wires cross the partitions on M6 between the partition's own M6 wires. The coupling between the two is in neither level's extraction, and no signal-integrity analysis was run.
 
 Scan and test modes
 -------------------

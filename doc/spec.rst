@@ -768,7 +768,9 @@ The first floorplan had 6 um channels and a keep-out as wide as the strip. Its g
 - Inside a partition the data flow runs west to east: ingress and generator, configuration pair, multipliers, slot A and slot B pairs, and readout and links at the east edge.
 - Each pair is placed facing, with the lo macro mirrored (MY) and the hi macro R0, so both pin columns (M4, on the west edge of an unmirrored macro) share one channel that holds the pair's flops and hold buffers.
 - The east-column partitions take their pilot buses from the west pins through the horizontal channels, about 220 um, with no register at the top. C5 and C6, beside K, route their readout links around it to T_N and T_S.
-- Horizontal top routes run only in the channels, because M7 is vertical. Vertical top routes may cross the partitions on M7.
+- Horizontal top routes run in the channels and, on M6, across the partitions in the tracks that the partition's own wires leave free. Vertical top routes may cross the partitions on M7.
+
+The routed partition uses 27% of its M6 tracks by length, and 180 of its 852 M6 tracks carry no wire at all. Its view (``flow/abstract.tcl``) therefore obstructs M1 to M5 over the whole outline and M6 only where the partition has metal, and the top's router uses the rest. A view that obstructed M6 as well left the top's horizontal wires only the row channels, 8 um wide once the partition routes in the 1 um between its rows and its edge, and no global route of the top converged in them (project record "Top placement, buffering and clock trunk", runs t3 to t8). The global router merges all obstructions of a block on one layer into their bounding box, so the top's flow takes the partition as a cell while the global router runs (``GLOBAL_ROUTE_OPEN_MASTERS``, ``flow/hooks/fastroute.tcl``). The detailed router, the database and sign-off keep it a block with the view's obstructions. A top wire over a partition runs beside the partition's own M6 wires, and the coupling between them is in neither level's extraction.
 
 Top placement
 ~~~~~~~~~~~~~
@@ -784,7 +786,7 @@ T_S                 426.8 to 488.2, 1.1 to 48.6                 ``u_regs``, ``u_
 corridor            426.8 to 439.0, 48.9 to 195.7               ``g_readout[5,6].g_detour.u_far``, ``u_*_corr``     moved
 beside C0 to C3     207.9 to 217.7, the partition's rows        ``g_readout[c].u_near``, ``u_*_part``               moved
 beside C4 to C7     420.5 to 426.8, the partition's rows        ``g_readout[c].u_near``, ``u_*_part``               moved
-row channels        309.9 to 330.0, below rows 0 and 2          ``u_*_row`` of C0 and C1, and of C2 and C3          moved
+row channels        289.7 to 350.2, below rows 0, 1 and 2       ``u_*_row`` of C0 and C1, of C2, and of C3          moved
 ==================  ==========================================  ==================================================  ==========
 
 T_N and T_S are left to the timing-driven placer. Moving their groups into their boxes as well left their logic spread between the boxes and the west column, and the placed WNS fell from -161 ps to -744 ps. The global placer cannot take the boxes as regions (it reads their free area as negative), so no box is a placement region in the database.
@@ -796,7 +798,7 @@ The global router counts the M8 straps above its top layer as blockages of M7, w
 Power
 -----
 
-Partitions use M1 to M6, with rails on M1 and M2, straps on M5 and M6, and supply pins on M6. The top routes signals up to M7. Its grid has the rails of its own rows on M1 and M2, M5 and M6 straps in those rows as in the kit's own grid, M7 straps across the whole core, and M8 and M9 straps, which carry no signals. The M5 and M6 straps stop at the partitions, whose obstructions cover M1 to M6, so a rail reaches M7 through the kit's M2 to M5 stacks and the M5, M6 and M7 straps, and no stack runs from M2 to M7. The M7 straps reach the partitions' M6 pins. The grid is fed from a bump array on M9, which is given to the top's sign-off configuration as the supply sources (``scripts/top_bumps.py``).
+Partitions use M1 to M6, with rails on M1 and M2, straps on M5 and M6, and supply pins on M6. The top routes signals up to M7. Its grid has the rails of its own rows on M1 and M2, M5 and M6 straps in those rows as in the kit's own grid, M7 straps across the whole core, and M8 and M9 straps, which carry no signals. The M5 and M6 straps stop at the partitions, whose obstructions cover M1 to M5 and the partition's own M6 metal, so a rail reaches M7 through the kit's M2 to M5 stacks and the M5, M6 and M7 straps, and no stack runs from M2 to M7. The M7 straps reach the partitions' M6 pins. The grid is fed from a bump array on M9, which is given to the top's sign-off configuration as the supply sources (``scripts/top_bumps.py``).
 
 The static drop limit is 2.5% of the supply on each rail, with 1.2 mW for each macro. The drops of the two levels add, so the limit is shared:
 

@@ -211,8 +211,9 @@ def build(arguments):
          "patterns": [r"^g_readout\[\d\]\.g_detour\.u_far\.", r"^g_link\[\d\]\.u_(ctx|cfg|ret)_corr\."],
          "move": True},
     ]
-    # the west column's row slices share the channel on the far side from the east column's pilot buses
-    row_channel = [0, 0, 2, 2]
+    # The row slices of carriers 2 and 3 take different channels, since their
+    # links in one channel overflowed the global route east of the slices.
+    row_channel = [0, 0, 1, 2]
     for carrier, slot in enumerate(slots):
         east = slot["x"] + partition_width
         if slot["column"] == 0:
