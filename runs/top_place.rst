@@ -464,3 +464,84 @@ The overflow of t7 spread over both channels beside the row slices (x = 300 to 4
 same link nets as in t6. Neither the links' share of a channel nor the density of the slice boxes
 is the cause alone. The floorplan itself has to give the channels more room. Both experiments
 were run from a worktree and are not in the committed floorplan.
+
+Top runs of 26 December, continued: the partition's M6 opened to the top (runs t9, o1, g2, o2, o3)
+----------------------------------------------------------------------------------------------------
+
+The routed partition uses 27% of its M6 tracks by length (47.3 mm of wire), and 180 of its 852
+M6 tracks carry no wire at all, so its view no longer obstructs M6 as a whole. ``flow/abstract.tcl``
+writes the view with ``-bloat_occupied_layers`` as before, then replaces the M6 obstruction with
+the partition's own M6 shapes from a second, detailed view (2,654 rectangles). M1 to M5 stay
+obstructed over the whole outline, so the top can reach the free M6 tracks only from M7, and no
+top via lands on a partition layer below M6.
+
+Run t9 took run t6's database after the tree with the partition master's M6 obstruction edited
+in place. Its global route was as congested as run t6's, because the global router merges every
+obstruction of a block on one layer into their bounding box (``findInstancesObstructions`` in
+the OpenROAD global router), so the partition still blocked all of M6. The top's flow now takes
+the partition master as a cell while ``global_route`` runs (``GLOBAL_ROUTE_OPEN_MASTERS``,
+``flow/hooks/fastroute.tcl``), and the router then counts each shape on its own tracks::
+
+    run t6:  M6  Horizontal   573343   573343   0.00%
+    run o1:  M6  Horizontal  1997399  1677456  16.02%
+
+The detailed router, the database and sign-off keep the master a block with the view's
+obstructions.
+
+Run o1 was the committed flow of commit bf43201 from the top's synthesis. Its global route fell
+from 16,609 horizontal overflows at iteration 5 to 5,213 at iteration 15 and then stalled (5,566
+at iteration 20), so it was stopped. The overflow lay in the south row channel and over C6 and C7
+between x = 330 and 420 um. That segment of the channel held 2,682 cells at 57% of its area:
+848 repeaters on chains about 35 um apart, 486 hold buffers, and 154 registers of the register
+port's link logic, which the placer had drawn from T_S to the row slices::
+
+    u_regs.g_link[2].wdata_q[19] (317,61) -> wire9010 (323,60) -> wire9009 (358,62)
+        -> wire9008 (393,62) -> place5896 (432,80) -> g_link[2].u_cfg_corr ...
+
+The links of carriers 2 and 3 left their row slices eastwards along that one channel. Run o2
+puts carrier 2's row slices in the middle row channel (``row_channel`` in
+``scripts/floorplan.py``), and run o3 instead moved the register port's link logic into T_S like
+the link slices. Run g2 was run o1's database with a layer adjustment of 0.05 and 60 iterations.
+
+=======  ============================================  ===============  ===============  ===============  ===============
+run      change                                        iteration 5      iteration 10     iteration 15     iteration 20
+=======  ============================================  ===============  ===============  ===============  ===============
+t6       routed partition's view, M6 obstructed        45,087 / 4,494   30,301 / 2,451   stopped
+o1       M6 open (commit bf43201)                      16,609 / 552     8,153 / 189      5,213 / 403      5,566 / 257
+g2       o1, adjustment 0.05, 60 iterations            23,520 / 12      16,314 / 6       14,998 / 0       stopped
+o2       o1, carrier 2's row slices in the middle      2,307 / 3        734 / 0          297 / 0          650 / 2
+o3       o1, register port's link logic in T_S         24,025 / 35,276  stopped
+o2n      o2, clock nets on the default rule            1,845 / 1        710 / 0          101 / 0          32 / 1
+=======  ============================================  ===============  ===============  ===============  ===============
+
+Overflow is horizontal / vertical, from the congestion reports. Run o3 crowded the corridor and
+T_S, but its tree met hold after repair (+10.0 ps, 2,344 hold buffers), where runs o1 and o2 kept
+-136.0 and -119.5 ps on the reorder RAM's write data after the tree (``RSZ-0064``, 189 and 155
+hold buffers). There the RAM's clock comes from a leaf of the register branch, and the data from
+the finalizer's registers behind their clock gate on the early branch (760.7 against 523.9 ps at
+SS in run o1).
+
+Run o2 reached 169 overflows at iteration 25 and did not end. At its 30th iteration the global
+router dropped the non-default rule of one congested clock net and started its 30 iterations again
+(1,240, 759 and 324 at iterations 5, 10 and 15 of the second round), and then a third time::
+
+    [INFO GRT-0102] Start extra iteration 29/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_0_clk_trunk_net_2_regs
+    [INFO GRT-0102] Start extra iteration 1/30
+
+The tree gives 233 of the top's clock nets a non-default rule, so this can repeat many times; the
+clean-checkout run of 41760fb was stopped in the same loop after 85 minutes. Run o2n is run o2's
+database with every clock net on the default rule before the global route
+(``GLOBAL_ROUTE_DEFAULT_RULE_CLOCKS``), which also frees the tracks that the wider clock spacing
+took. Its global route ended without overflow after 25 iterations, at -9.3 ps of setup and
+-79.1 ps of TNS at SS on the global route's parasitics::
+
+    Total          7294995       1185259           16.25%             0 /  0 /  0
+    [INFO GRT-0014] Routed nets: 36425
+    worst slack max -9.3
+    tns max -79.1
+
+The committed flow sets ``GLOBAL_ROUTE_DEFAULT_RULE_CLOCKS`` for the top, so a run of it from
+synthesis routes the clock nets as run o2n did. Run o2n ran in a worktree of commit 62da149 with
+the rule change added, with 6 threads to the tree and 8 for the global route, from run o2's
+database after the tree.

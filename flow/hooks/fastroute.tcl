@@ -15,6 +15,21 @@ if { [env_var_exists_and_non_empty GLOBAL_ROUTE_SHADOW_LAYER] } {
   set_global_routing_layer_adjustment $::env(GLOBAL_ROUTE_SHADOW_LAYER) 1.0
 }
 
+# With the tree's non-default rules the global router ends each round of its
+# iterations by dropping the rule of one congested clock net and starts the
+# round again (GRT-0273), and the top has 233 such nets, so its clock nets are
+# routed with the default rule.
+if { [env_var_exists_and_non_empty GLOBAL_ROUTE_DEFAULT_RULE_CLOCKS] } {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "fastroute: default rule on $dropped nets"
+}
+
 # The flow closes every global route with an incremental one (after power
 # recovery), which stops on any overflow that the first one left (GRT-0116)
 # even where that one was allowed; the incremental routes allow it too, and

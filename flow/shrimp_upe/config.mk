@@ -56,6 +56,9 @@ export GLOBAL_ROUTE_SHADOW_LAYER = M8
 export ROUTING_LAYER_ADJUSTMENT = 0.10
 # the partitions' free M6 tracks carry the top's horizontal wires across them
 export GLOBAL_ROUTE_OPEN_MASTERS = upe_carrier
+# the tree's non-default rules made the global router restart its iterations
+# once for each congested clock net (flow/hooks/fastroute.tcl)
+export GLOBAL_ROUTE_DEFAULT_RULE_CLOCKS = 1
 # The top's global route must end without overflow. With it, the detailed
 # router would take hours on the 10,000 and more overflows of runs t4 to t6.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
