@@ -237,6 +237,9 @@ Weaknesses found since the reviews, and not fixed:
   between its rows and its edge) did not let any global route of the top converge (runs t3 to t8).
   A top wire there can run beside a partition wire for the partition's whole width, and that
   coupling is in neither level's extraction, so flat timing does not see it.
+- The top's clock nets are routed with the default width and spacing, since the tree's
+  non-default rules kept its global route from ending. Their coupling to neighbouring signals is
+  larger than the rule would allow, and no signal-integrity analysis was run.
 - The partition closes setup at SS with 1.7 ps to spare (run h, third ECO pass), which flat timing
   can eat, since hold and setup inside a block read a few ps worse there than alone.
 - The specification first stated that the accumulator's write buffer is never read by a following

@@ -793,7 +793,7 @@ T_N and T_S are left to the timing-driven placer. Moving their groups into their
 
 Long top nets are buffered at placement, and no repair follows the global route. The wire estimate of the top (``flow/hooks/set_rc.tcl``) takes the layer mix that the global route gives nets of over 100 um (M2, M4 and M6 across, M3, M5 and M7 up) and its guides' length, 1.24 times the pins' half perimeter. A second repair puts a repeater at least every 120 um of estimated wire, with 20% margins on slew and capacitance, because the router takes top nets around the partitions. The partitions' timing views give their inputs no slew limit, so the flow holds the whole design, partition pins included, to the cells' 320 ps, and timing repair after the clock tree keeps the repeaters of placement.
 
-The global router counts the M8 straps above its top layer as blockages of M7, which left M7 under the top's M8 grid without capacity (675,922 M7 resources against 1,618,602 with M8 in the range, project record "Top placement, buffering and clock trunk"). The flow therefore gives the global router the range M2 to M8 with no capacity on M8, so no signal is routed there, and sets the range back to M2 to M7 before the detailed router. With M7 counted in full, the global route of the changed RTL still overflowed horizontally over the east partition column beside K, where the timing-driven placer puts the arbiter and the register port; keeping T_N and T_S in their boxes instead left the paths between them across K, and the reorder buffer's head logic, far short of the period at placement. Both are open (Status).
+The global router counts the M8 straps above its top layer as blockages of M7, which left M7 under the top's M8 grid without capacity (675,922 M7 resources against 1,618,602 with M8 in the range, project record "Top placement, buffering and clock trunk"). The flow therefore gives the global router the range M2 to M8 with no capacity on M8, so no signal is routed there, and sets the range back to M2 to M7 before the detailed router. With M7 counted in full, the global route of the changed RTL still overflowed horizontally in the row channels. Three changes let it end without overflow (project record "Top placement, buffering and clock trunk", runs o1 to o2n). The top routes across the partitions in their free M6 tracks (Floorplan). The row slices of carriers 2 and 3 stand in different channels, because their links together overflowed the south channel east of the slices, where the placer also puts the register port's link registers. The top's clock nets are routed with the default rule, because with the tree's non-default rules the global router restarts its iterations once for each congested clock net. Keeping T_N and T_S in their boxes, or the register port's link registers in T_S, crowded T_S and the corridor (runs p2 and o3), so those registers are left to the placer.
 
 Power
 -----
@@ -904,4 +904,4 @@ The worst case is the same 9 cycles as before the changes after freeze, since th
 Status
 ------
 
-The floorplan figures are the architecture's estimates. The register-port rate, the landing delay, the read latencies with the link slices, the bank windows and the window for start-position changes are derived here and have not been measured. The testbench exercises the register handshake and its resets. The regs run measures a posted write at 25.1 ns, and the envelope case, which rewrites idle banks on all carriers with runs of 3.125 beats a stream on average, passes with writes 27.4 ns apart on average. It does not run at the 30 ns write that the derivation takes, where its plan would fail. The partition's drop analysis fed at the M7 crossings gave 0.71% in the freeze run. On the changed RTL, the partition of run h with its three routed ECO passes gave 0.61% on VDD, +12.2 ps of hold at FF and +1.7 ps of setup at SS, and its whole sign-off run passes (project record "Partition closure: accumulate loop and routed ECO"). The top has not been routed on the changed RTL, because its global route does not converge in the 8 um that the routed partition's view leaves in each row channel (project record "Top placement, buffering and clock trunk").
+The floorplan figures are the architecture's estimates. The register-port rate, the landing delay, the read latencies with the link slices, the bank windows and the window for start-position changes are derived here and have not been measured. The testbench exercises the register handshake and its resets. The regs run measures a posted write at 25.1 ns, and the envelope case, which rewrites idle banks on all carriers with runs of 3.125 beats a stream on average, passes with writes 27.4 ns apart on average. It does not run at the 30 ns write that the derivation takes, where its plan would fail. The partition's drop analysis fed at the M7 crossings gave 0.71% in the freeze run. On the changed RTL, the partition of run h with its three routed ECO passes gave 0.61% on VDD, +12.2 ps of hold at FF and +1.7 ps of setup at SS, and its whole sign-off run passes (project record "Partition closure: accumulate loop and routed ECO"). The top's global route on the changed RTL ends without overflow (run o2n, -9.3 ps of setup at SS on its parasitics), but its detailed route had not finished when this was written (23,918 violations after iteration 3, at 08:49 UTC), so no link hop has been timed on a routed top (project record "Top placement, buffering and clock trunk").

@@ -48,6 +48,12 @@ m8c, top                   top     global route     n/a        n/a           n/a
 clean make signoff         both    top GR           n/a        n/a           n/a       n/a    not ended     partition identical, stopped
 t7, top                    top     global route     +0.5 (3)   0 (3)         +10 (3)   n/a    25,479 (11)   carrier 2 slices mid channel
 t8, top                    top     global route     +0.9 (3)   0 (3)         +10 (3)   n/a    41,205 (12)   t7, 150 um slice boxes
+t9, top                    top     global route     n/a        n/a           n/a       n/a    43,431 (10)   M6 opened in the master only
+o1 (bf43201), top          top     global route     +0.4 (3)   0 (3)         -136 (3)  n/a    5,566 (8)     M6 open, stalled, stopped
+g2, top                    top     global route     n/a        n/a           n/a       n/a    14,998 (12)   o1 at 0.05 adjustment, stopped
+o2 (62da149), top          top     global route     +1.0 (3)   0 (3)         -119 (3)  n/a    169 (13)      C2 slices mid channel, NDR loop
+o3, top                    top     global route     +0.1 (3)   0 (3)         +10 (3)   n/a    24,025 (10)   u_regs links in T_S, stopped
+o2n, top                   top     global route     -9.3 (GR)  -0.08 (GR)    -119 (3)  n/a    0 edges       o2, clock nets on default rule
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -64,5 +70,5 @@ routing group; the count is of its rule violations. (7) the congestion report's 
 5 to 15. (8) horizontal overflow at iteration 20. (9) horizontal, iteration 20. (10) horizontal,
 iteration 5. (11) horizontal, iteration 10; these runs read the routed partition's view, whose
 obstruction leaves the channels 8 um wide where the earlier views left 10 um. (12) horizontal,
-iteration 15.
+iteration 15. (13) horizontal, iteration 25.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

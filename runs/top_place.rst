@@ -545,3 +545,46 @@ The committed flow sets ``GLOBAL_ROUTE_DEFAULT_RULE_CLOCKS`` for the top, so a r
 synthesis routes the clock nets as run o2n did. Run o2n ran in a worktree of commit 62da149 with
 the rule change added, with 6 threads to the tree and 8 for the global route, from run o2's
 database after the tree.
+
+Detailed route of run o2n
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of run o2n started from its global route at 07:43 on 12 threads, and its
+first iteration left 56,982 violations, against 9,725 in the routed pass's top. They lie on M2
+to M4 in the channels as much as on M6 over the partitions (iteration 2)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1303      0    903      0    117      0    337      0
+    EOL                  0    805      0   1079      0    840      0    358      0    145      0     49
+    Metal Spacing       71    618      0   1936      0    546      0    323      0   1144      0     57
+    Short                0   2189    210   2449     81   1763     74    683     17    828     40     96
+    eolKeepOut           0   3381      0   3393      0   4927      0   1956      0    851      0    162
+
+Its violations by iteration, until the state was recorded at 08:49 UTC with the route still running:
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          56,982
+1          35,650
+2          33,986
+3          23,918
+=========  ==========
+
+The channels of the east column hold their cells at 30 to 48% of their area between x = 267 and
+417 um, most around the row slices (from ``5_1_grt.odb``, 50 um segments):
+
+=========================  ======  ======  ======  ======  ======
+channel (y, um)            217     267     317     367     417
+=========================  ======  ======  ======  ======  ======
+55.8 to 63.8 (south)       8%      30%     48%     40%     38%
+118.4 to 126.4 (middle)    8%      34%     48%     39%     25%
+181.0 to 188.9 (north)     12%     39%     44%     14%     2%
+=========================  ======  ======  ======  ======  ======
+
+Not done: a finished detailed route of the top, the top's ECO pass, and every routed figure of
+the top on the changed RTL (slack, electrical, drop, DRC, flat timing, the top's scan shift
+simulation, SLVT share and clock tree). The hold misses after the tree on the reorder RAM's write
+data (-119.5 ps at FF, ``RSZ-0064``) are left to the ECO pass. Run o3 met hold after its tree,
+so the cause may lie in where the placer puts the finalizer against the RAM's clock leaf; it was
+not traced further.

@@ -13,9 +13,11 @@ the reorder buffer (`fakeregfile_128x64`) and the register port. The memory rele
 
 The design is **not signed off as a whole**. The partition `upe_carrier` is: its whole sign-off
 run on the changed RTL says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c). The
-top `shrimp_upe` has not been routed on the changed RTL. Its global route does not converge in
-the row channels, which the routed partition's abstract leaves 8 um wide where the earlier views
-left 10 um (`runs/top_place.rst`), so every top figure below is from placement, the tree or the
+top `shrimp_upe` has no finished detailed route on the changed RTL. Its global route now ends
+without overflow (run o2n, `runs/top_place.rst`): the partition's view leaves the partition's free
+M6 tracks to the top, carrier 2's row slices stand in the middle row channel, and the top's clock
+nets take the default rule. Its detailed route was still removing violations when this state was
+recorded (23,918 violations after iteration 3, at 08:49 UTC), so every top figure below is from the global route, the tree or the
 routed pass on the frozen RTL. The misses stand in `signoff/pending` with their figures, causes
 and attempts. The picture of the routed top from the routed pass (frozen RTL) is
 `runs/images/shrimp_upe_routed.png`.
@@ -33,7 +35,7 @@ derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top: not routed on the changed RTL; t4 after its tree met setup (+0.007 ps) and hold on placement parasitics; the routed pass's top was -667.3 ps setup and -58.6 ps hold | h; t4; routed |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top: no finished detailed route on the changed RTL; o2n at global route -9.3 ps setup (TNS -79.1 ps), and after its tree -119.5 ps hold at FF on the reorder RAM's write data, not repaired; the routed pass's top was -667.3 ps setup and -58.6 ps hold | h; o2n; routed |
 | scan shift | 100 MHz | partition shift mode: setup and hold met; top not routed on the changed RTL | h |
 | register port clock | 200 MHz asynchronous | its paths meet in t4 after the tree (placement parasitics) | t4 |
 | uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; sdc, constrained and exceptions pass on the partition; partition port skew 27.0 ps | h |
@@ -43,9 +45,9 @@ derated by 10%, so it is an estimate.
 | SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells (`make check-vt-share-upe_carrier`) | h |
 | outline | 2:1 at 53% starting utilization | 489.24 x 244.62 um, 53.0% flat (fixed at freeze); partition 202.752 x 54.576 um | freeze; h |
 | keep-out | about 6% of the outline, east edge | 6.03%, centred on the east edge, blocked on M1 to M7 | routed |
-| channels between partitions | at most 10 um | 7.97 to 9.79 um between the partitions' outlines; the routed partition's view obstructs its whole outline, so the row channels offer 8 um to the top's router | routed; t6 |
+| channels between partitions | at most 10 um | 7.97 to 9.79 um between the partitions' outlines; the top also routes across the partitions in their free M6 tracks, and its global route ends without overflow | routed; o2n |
 | pin edges | pilot west; results, gains north; register port south | 0 pins off their edge | routed |
-| layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6 (routing check passes); the top is not routed on the changed RTL | h |
+| layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6 (routing check passes); the top's global route uses M2 to M7, with M8 in its range at no capacity | h; o2n |
 | static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top grid 1.42% on VDD and 1.52% on VSS on the routed pass's database rebuilt with it (`runs/top_grid.rst`), not measured on a top routed with it | h; grid |
 | clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top hop skew not measured on a routed top | h |
 | size | about 27,000 cells a partition, 16,000 at the top | 27,465 a partition and 23,885 at the top (with the link slices and the write-back slice) at synthesis | h; t6 |
@@ -78,11 +80,11 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 | command | what it does |
 |---|---|
 | `make` | builds both levels to GDS and publishes results and views under `build/upe_carrier` and `build/shrimp_upe` (netlists, database, GDS, SPEF, SDC, the partition's LEF and Liberty at slow, typical and fast, each written in a session of its own) |
-| `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow, so while the top does not route, its step and every step that needs it fail and the partition's steps still run |
-| `make ci` | the test command (23 minutes in a clean clone of 2897d2c with an empty HOME on 8 cores, 14 of 14 steps passing, 11 minutes of them the top's bench): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
+| `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow; while the top does not route, its step and every step that needs it fail and the partition's steps still run |
+| `make ci` | the test command (23 minutes in a clean clone of 2897d2c with an empty HOME on 8 cores, and 28 minutes for 62da149 beside two global routes, 14 of 14 steps passing, 11 to 12 minutes of them the top's bench): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
-| `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass |
+| `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs one such pass on the routed top, and the top's results are published from it |
 | `make handoff` | gathers both levels' published views (database, GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode, scan chains) with the memory set-up script and its platform into `build/handoff`, with a SHA-256 list (`doc/integration.rst`); `HANDOFF_LEVELS=upe_carrier` gathers the partition alone |
 | `make four-state`, `make scan-sim-upe_carrier`, `make flat-timing`, `make check-vt-share`, `make latency-table` | single own checks; each has a `-bad` twin that must fail |
 
@@ -117,13 +119,15 @@ figure and attempts):
   SS. The partition's own checks (scan shift through its four chains, SLVT share, clock tree,
   floorplan, withdrawn macro) pass on its results, and each fails on its bad input. Nine ECOs led
   there; each and its cause is in `runs/partition_closure.rst`.
-- Top: not routed. The finalizer's write-back and the carrier enables are registered across the
-  keep-out now (64ea306), and the top places and meets setup within 14 ps after its tree. No
-  global route of the top converges, with signals on M7 or on M8: the routed partition's view
-  obstructs its whole outline, so the row channels give the router 8 um where the earlier runs
-  were judged on 10 um, and even those overflowed on M7. The next step is to keep the partition's
-  routing out of a margin along its north and south edges and to widen the channels
-  (`runs/top_place.rst`).
+- Top: the finalizer's write-back and the carrier enables are registered across the keep-out
+  (64ea306), and the top places and meets setup within about 1 ps after its tree. Its global route
+  ends without overflow since three changes of this session (run o2n): the partition's view now
+  obstructs M6 only where the partition has metal, so the top routes across the partitions in the
+  free tracks; carrier 2's row slices stand in the middle row channel; and the top's clock nets take
+  the default rule, since the global router otherwise restarts its iterations once for each
+  congested clock net. The detailed route of run o2n was not finished (23,918 violations after iteration 3, at 08:49 UTC), and the
+  hold misses of the tree on the reorder RAM's write data were not repaired; the top's routed ECO
+  pass (`make eco-shrimp_upe`) is written and has not run (`runs/top_place.rst`).
 - Flat timing, the top's scan shift simulation through all 36 chains, the top's SLVT share and
   clock tree, and the withdrawn-macro check on the top's final results need a routed top and were
   not run on the changed RTL. The top's rtl, equiv, crossings and structure groups pass on its
