@@ -356,7 +356,7 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- The top has no finished detailed route on the changed RTL. Its global route ends without overflow since the top routes across the partitions in their free M6 tracks (run o2n), and its detailed route had not finished when this was written (23,918 violations after iteration 3, at 08:49 UTC). Until it does, there is no top GDS, netlist, SPEF or timing view of the changed RTL.
+- The top has no finished detailed route on the changed RTL. Its global route ends without overflow since the top routes across the partitions in their free M6 tracks (run o2n), and its detailed route did not converge (stopped at 19,190 violations after iteration 6, no longer falling). Until it does, there is no top GDS, netlist, SPEF or timing view of the changed RTL.
 - The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
 - The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.

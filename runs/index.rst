@@ -53,7 +53,7 @@ o1 (bf43201), top          top     global route     +0.4 (3)   0 (3)         -13
 g2, top                    top     global route     n/a        n/a           n/a       n/a    14,998 (12)   o1 at 0.05 adjustment, stopped
 o2 (62da149), top          top     global route     +1.0 (3)   0 (3)         -119 (3)  n/a    169 (13)      C2 slices mid channel, NDR loop
 o3, top                    top     global route     +0.1 (3)   0 (3)         +10 (3)   n/a    24,025 (10)   u_regs links in T_S, stopped
-o2n, top                   top     global route     -9.3 (GR)  -0.08 (GR)    -119 (3)  n/a    0 edges       o2, clock nets on default rule
+o2n, top                   top     detailed route   -9.3 (GR)  -0.08 (GR)    -119 (3)  (14)   0 edges       o2, clock nets on default rule
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -70,5 +70,6 @@ routing group; the count is of its rule violations. (7) the congestion report's 
 5 to 15. (8) horizontal overflow at iteration 20. (9) horizontal, iteration 20. (10) horizontal,
 iteration 5. (11) horizontal, iteration 10; these runs read the routed partition's view, whose
 obstruction leaves the channels 8 um wide where the earlier views left 10 um. (12) horizontal,
-iteration 15. (13) horizontal, iteration 25.
+iteration 15. (13) horizontal, iteration 25. (14) the detailed route stopped at 19,190 violations
+after iteration 6, not converging.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

@@ -549,8 +549,8 @@ database after the tree.
 Detailed route of run o2n
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The detailed route of run o2n started from its global route at 07:43 on 12 threads, and its
-first iteration left 56,982 violations, against 9,725 in the routed pass's top. They lie on M2
+The detailed route of run o2n started from its global route on 12 threads, about 13 to 15
+minutes an iteration, and its first iteration left 56,982 violations, against 9,725 in the routed pass's top. They lie on M2
 to M4 in the channels as much as on M6 over the partitions (iteration 2)::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -560,7 +560,7 @@ to M4 in the channels as much as on M6 over the partitions (iteration 2)::
     Short                0   2189    210   2449     81   1763     74    683     17    828     40     96
     eolKeepOut           0   3381      0   3393      0   4927      0   1956      0    851      0    162
 
-Its violations by iteration, until the state was recorded at 08:49 UTC with the route still running:
+Its violations by iteration; the count stopped falling, and the run was stopped during iteration 7:
 
 =========  ==========
 iteration  violations
@@ -569,7 +569,19 @@ iteration  violations
 1          35,650
 2          33,986
 3          23,918
+4          21,122
+5          19,865
+6          19,190
 =========  ==========
+
+After iteration 6::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    829      0    449      0     66      0    232      0
+    EOL                  0    374      0    607      0    423      0    181      0     71      0     35
+    Metal Spacing       32    330      0    810      0    203      0    153      0    921      0     40
+    Short                0   1450    147   1699     47    956     36    397     13    694     26     73
+    eolKeepOut           0   1674      0   2049      0   2598      0    966      0    487      0    117
 
 The channels of the east column hold their cells at 30 to 48% of their area between x = 267 and
 417 um, most around the row slices (from ``5_1_grt.odb``, 50 um segments):
@@ -582,9 +594,23 @@ channel (y, um)            217     267     317     367     417
 181.0 to 188.9 (north)     12%     39%     44%     14%     2%
 =========================  ======  ======  ======  ======  ======
 
+The global route was judged at a layer adjustment of 0.10, against the 0.15 with which the routed
+pass's top routed clean, and its guides fill the channels' M2 to M4 where the cells stand at up to
+48%. With the long horizontal wires now on M6 over the partitions, the next run can give the
+global router the larger adjustment on M2 to M4 and take the channels' repeaters and hold buffers
+down, so that the detailed router starts from fewer conflicts.
+
 Not done: a finished detailed route of the top, the top's ECO pass, and every routed figure of
 the top on the changed RTL (slack, electrical, drop, DRC, flat timing, the top's scan shift
 simulation, SLVT share and clock tree). The hold misses after the tree on the reorder RAM's write
-data (-119.5 ps at FF, ``RSZ-0064``) are left to the ECO pass. Run o3 met hold after its tree,
-so the cause may lie in where the placer puts the finalizer against the RAM's clock leaf; it was
-not traced further.
+data (-119.5 ps at FF, ``RSZ-0064``) are left to the ECO pass, which puts its delay cells at the
+RAM's pins. The tree's repair puts them at the drivers, and there the same nets also carry the
+finalizer's CORDIC step, whose setup slack stops it (``set_debug_level RSZ repair_hold 3`` on run
+o2n's database after the tree)::
+
+    repair end u_reorder.u_ram.u_macro/wdata_in[8] hold_slack=-118.565 setup_slack=671.574
+     u_finalizer.angle[1]$_SDFF_PP0_/QN hold_slack=-117.030/-118.565 setup_slack=171.222/161.279 fanouts=1
+     hold14298/Y hold_slack=-81.404/-76.073 setup_slack=85.933/51.276 fanouts=1
+
+The RAM's clock comes from the register branch of the tree, 482.7 ps at FF, and the finalizer's
+``angle`` registers sit behind the CORDIC clock gate on the early branch, 321.9 ps.

@@ -16,8 +16,7 @@ run on the changed RTL says SIGNOFF PASS (run h with three routed ECO passes, co
 top `shrimp_upe` has no finished detailed route on the changed RTL. Its global route now ends
 without overflow (run o2n, `runs/top_place.rst`): the partition's view leaves the partition's free
 M6 tracks to the top, carrier 2's row slices stand in the middle row channel, and the top's clock
-nets take the default rule. Its detailed route was still removing violations when this state was
-recorded (23,918 violations after iteration 3, at 08:49 UTC), so every top figure below is from the global route, the tree or the
+nets take the default rule. Its detailed route did not converge (stopped at 19,190 violations after iteration 6, no longer falling), so every top figure below is from the global route, the tree or the
 routed pass on the frozen RTL. The misses stand in `signoff/pending` with their figures, causes
 and attempts. The picture of the routed top from the routed pass (frozen RTL) is
 `runs/images/shrimp_upe_routed.png`.
@@ -81,7 +80,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 |---|---|
 | `make` | builds both levels to GDS and publishes results and views under `build/upe_carrier` and `build/shrimp_upe` (netlists, database, GDS, SPEF, SDC, the partition's LEF and Liberty at slow, typical and fast, each written in a session of its own) |
 | `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow; while the top does not route, its step and every step that needs it fail and the partition's steps still run |
-| `make ci` | the test command (23 minutes in a clean clone of 2897d2c with an empty HOME on 8 cores, and 28 minutes for 62da149 beside two global routes, 14 of 14 steps passing, 11 to 12 minutes of them the top's bench): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
+| `make ci` | the test command (23 minutes in a clean clone of 2897d2c with an empty HOME on 8 cores, and 24 minutes for fd28b47 beside a detailed route, 14 of 14 steps passing, 11 to 12 minutes of them the top's bench): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
 | `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs one such pass on the routed top, and the top's results are published from it |
@@ -121,11 +120,11 @@ figure and attempts):
   there; each and its cause is in `runs/partition_closure.rst`.
 - Top: the finalizer's write-back and the carrier enables are registered across the keep-out
   (64ea306), and the top places and meets setup within about 1 ps after its tree. Its global route
-  ends without overflow since three changes of this session (run o2n): the partition's view now
+  ends without overflow since three changes (commits bf43201 to c485c7a, run o2n): the partition's view now
   obstructs M6 only where the partition has metal, so the top routes across the partitions in the
   free tracks; carrier 2's row slices stand in the middle row channel; and the top's clock nets take
   the default rule, since the global router otherwise restarts its iterations once for each
-  congested clock net. The detailed route of run o2n was not finished (23,918 violations after iteration 3, at 08:49 UTC), and the
+  congested clock net. The detailed route of run o2n did not converge (stopped at 19,190 violations after iteration 6, no longer falling), and the
   hold misses of the tree on the reorder RAM's write data were not repaired; the top's routed ECO
   pass (`make eco-shrimp_upe`) is written and has not run (`runs/top_place.rst`).
 - Flat timing, the top's scan shift simulation through all 36 chains, the top's SLVT share and
