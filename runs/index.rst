@@ -54,6 +54,7 @@ g2, top                    top     global route     n/a        n/a           n/a
 o2 (62da149), top          top     global route     +1.0 (3)   0 (3)         -119 (3)  n/a    169 (13)      C2 slices mid channel, NDR loop
 o3, top                    top     global route     +0.1 (3)   0 (3)         +10 (3)   n/a    24,025 (10)   u_regs links in T_S, stopped
 o2n, top                   top     detailed route   -9.3 (GR)  -0.08 (GR)    -119 (3)  (14)   0 edges       o2, clock nets on default rule
+o2p, top                   top     global route     n/a        n/a           n/a       n/a    194 (13)      o2n at 0.15 adjustment, stopped
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing

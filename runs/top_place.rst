@@ -596,9 +596,11 @@ channel (y, um)            217     267     317     367     417
 
 The global route was judged at a layer adjustment of 0.10, against the 0.15 with which the routed
 pass's top routed clean, and its guides fill the channels' M2 to M4 where the cells stand at up to
-48%. With the long horizontal wires now on M6 over the partitions, the next run can give the
-global router the larger adjustment on M2 to M4 and take the channels' repeaters and hold buffers
-down, so that the detailed router starts from fewer conflicts.
+48%. Run o2p repeated run o2n's global route at 0.15 on every layer. It stalled at 194 overflows
+(2,991, 1,146, 284, 199 and 194 at iterations 5 to 25) and was stopped, so the larger adjustment
+alone takes more room than the channels have. The next run has to take the channels' repeaters
+and hold buffers down, or give the adjustment to M2 to M4 only, so that the detailed router
+starts from fewer conflicts.
 
 Not done: a finished detailed route of the top, the top's ECO pass, and every routed figure of
 the top on the changed RTL (slack, electrical, drop, DRC, flat timing, the top's scan shift
