@@ -120,15 +120,15 @@ The top's pins, read from its LEF in the routed pass, lie on the die edge. The c
    * - 1
      - 131.90 to 165.89
      - ``u_carrier1``
-     - (5.184, 126.384)
+     - (5.184, 126.336)
    * - 2
      - 69.31 to 103.30
      - ``u_carrier2``
-     - (5.184, 63.792)
+     - (5.184, 63.744)
    * - 3
      - 6.72 to 40.70
      - ``u_carrier3``
-     - (5.184, 1.200)
+     - (5.184, 1.152)
    * - 4
      - 187.68 to 193.92
      - ``u_carrier4``
@@ -136,15 +136,15 @@ The top's pins, read from its LEF in the routed pass, lie on the die edge. The c
    * - 5
      - 125.09 to 131.33
      - ``u_carrier5``
-     - (217.728, 126.384)
+     - (217.728, 126.336)
    * - 6
      - 113.38 to 119.62
      - ``u_carrier6``
-     - (217.728, 63.792)
+     - (217.728, 63.744)
    * - 7
      - 50.78 to 57.02
      - ``u_carrier7``
-     - (217.728, 1.200)
+     - (217.728, 1.152)
 
 Every partition is placed R0. The pilot buses of carriers 4 to 7 reach the east column through the row channels, with no register at the top. In the routed pass each carrier has 66 pilot pins for the 64-bit beat. The 65-bit beat adds ``pilot_data[65c+64]`` to each group, and carrier c's bits become ``pilot_data[65c+64:65c]``. Their positions *(final run)* follow the same groups.
 

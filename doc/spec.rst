@@ -764,7 +764,7 @@ corridor beside K                      9.6 um
 
 The first floorplan had 6 um channels and a keep-out as wide as the strip. Its global route overflowed on about 12,000 edges, because the links of all eight partitions reached T_N and T_S only through the 6.3 um gap beside the keep-out (``runs/first_pass.rst``). The keep-out is therefore 0.6 H high and as narrow as 6% allows, and the channels that carry links are at the 10 um limit after snapping. The partitions gave 4.2% of their area to this.
 
-- All partitions are R0.
+- All partitions are R0. A partition's origin is a multiple of 0.576 um in x (the pitches of M1 to M7) and of 0.192 um in y (M4 and M6), so its pins and its M6 wires lie on the top's tracks.
 - Inside a partition the data flow runs west to east: ingress and generator, configuration pair, multipliers, slot A and slot B pairs, and readout and links at the east edge.
 - Each pair is placed facing, with the lo macro mirrored (MY) and the hi macro R0, so both pin columns (M4, on the west edge of an unmirrored macro) share one channel that holds the pair's flops and hold buffers.
 - The east-column partitions take their pilot buses from the west pins through the horizontal channels, about 220 um, with no register at the top. C5 and C6, beside K, route their readout links around it to T_N and T_S.
@@ -789,7 +789,7 @@ beside C4 to C7     420.5 to 426.8, the partition's rows        ``g_readout[c].u
 row channels        289.7 to 350.2, below rows 0, 1 and 2       ``u_*_row`` of C0 and C1, of C2, and of C3          moved
 ==================  ==========================================  ==================================================  ==========
 
-T_N and T_S are left to the timing-driven placer. Moving their groups into their boxes as well left their logic spread between the boxes and the west column, and the placed WNS fell from -161 ps to -744 ps. The global placer cannot take the boxes as regions (it reads their free area as negative), so no box is a placement region in the database.
+T_N and T_S are left to the timing-driven placer. Moving their groups into their boxes as well left their logic spread between the boxes and the west column, and the placed WNS fell from -161 ps to -744 ps. The global placer cannot take the boxes as regions (it reads their free area as negative), so no box is a placement region in the database. Left alone, the placer drew T_N's and T_S's logic into the corridor and the east row channels, towards the links, and after the tree the corridor held cells on 73 to 78% of its area while T_N held 23% and T_S 3%. During global placement the corridor and the east column's row channels are therefore partial blockages that take cells on at most 35% of their area (``flow/shrimp_upe/place_limits.tcl``). They are removed before the slices move in, because the legalizer takes every blockage as full. At 35% the corridor ends at 50 to 54% after the tree, T_N at 35% and T_S at 25%, with setup and hold met after the tree's repair. At 20% the repair after the tree stopped at -187 ps (project record "Top placement, buffering and clock trunk", runs q1 to q3).
 
 Long top nets are buffered at placement, and no repair follows the global route. The wire estimate of the top (``flow/hooks/set_rc.tcl``) takes the layer mix that the global route gives nets of over 100 um (M2, M4 and M6 across, M3, M5 and M7 up) and its guides' length, 1.24 times the pins' half perimeter. A second repair puts a repeater at least every 120 um of estimated wire, with 20% margins on slew and capacitance, because the router takes top nets around the partitions. The partitions' timing views give their inputs no slew limit, so the flow holds the whole design, partition pins included, to the cells' 320 ps, and timing repair after the clock tree keeps the repeaters of placement.
 

@@ -55,6 +55,9 @@ o2 (62da149), top          top     global route     +1.0 (3)   0 (3)         -11
 o3, top                    top     global route     +0.1 (3)   0 (3)         +10 (3)   n/a    24,025 (10)   u_regs links in T_S, stopped
 o2n, top                   top     detailed route   -9.3 (GR)  -0.08 (GR)    -119 (3)  (14)   0 edges       o2, clock nets on default rule
 o2p, top                   top     global route     n/a        n/a           n/a       n/a    194 (13)      o2n at 0.15 adjustment, stopped
+q1, top                    top     tree             -187 (3)   -0.80 (3)     +10 (3)   n/a    not run       20% place limits, stopped
+q2, top                    top     tree             -12.0 (3)  -0.02 (3)     +10 (3)   n/a    not run       35% place limits
+q3, top                    top     global route     -3.3 (GR)  -0.01 (GR)    +10 (3)   n/a    0 edges       q2 and M6 grid origins
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing

@@ -616,3 +616,56 @@ o2n's database after the tree)::
 
 The RAM's clock comes from the register branch of the tree, 482.7 ps at FF, and the finalizer's
 ``angle`` registers sit behind the CORDIC clock gate on the early branch, 321.9 ps.
+
+Top runs of 26 December, second part: placement density and the partitions' M6 grid (runs q1 to q3)
+----------------------------------------------------------------------------------------------------
+
+The detailed route of run o2n left 19,865 violations after iteration 5
+(``5_route_drc.rpt-5.rpt``). Binned by place, 14,000 of them lay between x = 420 and 440 um on
+M2 to M5, in the corridor beside K, and 2,300 on M6 between x = 370 and 390 um over the east
+column's rows 1 to 3, none over row 0::
+
+    (425-435, M3) 4,705   (425-435, M4) 4,018   (425-435, M2) 3,704   (425-435, M5) 1,697
+    (370-390, M6) 1,210
+
+Two causes. First, the corridor held cells on 73 to 78% of its area at global route, T_N on 23%
+and T_S on 3%. Besides the slices that belong there, it held about 8,000 of T_N's and T_S's gates,
+the arbiter's and reorder buffer's registers and about 2,000 hold buffers, because the timing
+driven placer draws that logic towards the links. The east row channels held 30 to 48%, with
+415 of the register port's link registers. Second, the partitions of rows 1 to 3 stood at y
+origins that are multiples of the M4 pitch (0.048 um) but not of the M6 pitch (0.064 um), so
+their M6 wires lay 0.016 um off the top's M6 tracks. Each of them then blocks two of the top's
+tracks for the detailed router (one by overlap, the next by spacing), where the global router
+counts one; 767 of the M6 markers were spacing to the partition's obstruction. Row 0's origin
+(188.928 um) is a multiple of 0.064 um, and its partitions had no M6 marker.
+
+The fixes. During global placement the corridor and the east row channels are partial
+blockages that take cells on at most a given share of their area (``flow/shrimp_upe/place_limits.tcl``,
+from ``scripts/floorplan.py``); ``flow/shrimp_upe/regions.tcl`` removes them before the slices
+move in, because the legalizer takes a partial blockage as full. The partitions' y origins snap
+to 0.192 um, a multiple of both pitches (rows 1 to 3 move down by 0.048 um, the channels stay
+8.016 um). Runs q1 and q2 tried the blockages on run o2's floorplan, run q3 is the committed
+flow with both fixes, from run o2's synthesis. After the tree (cell area share of each box,
+``4_cts.odb``):
+
+=======  ===============  =========  =======  =======  ===============  =============  ==============
+run      share allowed    corridor   T_N      T_S      row channels     hold buffers   WNS after tree
+=======  ===============  =========  =======  =======  ===============  =============  ==============
+o2n      no limit         73-78%     23%      3%       30-48%           5,173          +1.0 ps
+q1       20%              39-46%     38%      29%      26-33%           5,186          -187.4 ps
+q2       35%              45-49%     35%      26%      24-36%           2,732          -12.0 ps
+q3       35%, M6 grid     50-54%     35%      25%      26-35%           3,399          +1.0 ps
+=======  ===============  =========  =======  =======  ===============  =============  ==============
+
+At 20% the placer pushed the corridor slices' neighbours so far that the repair after the tree
+stopped on the configuration slices' gate enables and the reorder head (-187.4 ps). Run q3's
+global route ended without overflow after 17 iterations in 13 minutes, where run o2n's needed 25
+(horizontal overflow 180, 39 and 2 at iterations 5, 10 and 15, against 1,845, 710 and 101)::
+
+    M6             1675315        201800           12.05%             0 /  0 /  0
+    Total          7294594       1241286           17.02%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 798922 um
+    worst slack max -3.3
+    tns max -13.9
+
+Run q3 ran in a worktree of the committed flow with 14 threads.

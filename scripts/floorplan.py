@@ -35,6 +35,9 @@ ROW_SLICE_X = 320.0
 # A 20 um box held 191 um2 of row slices in about 160 um2 of channel, and the
 # global route then ran out of tracks there; 60 um keeps them near 40%.
 ROW_SLICE_WIDTH = 60.0
+# share of the corridor and the east row channels open to the global placer, in percent
+CORRIDOR_PLACE_DENSITY = 35
+CHANNEL_PLACE_DENSITY = 35
 
 # top M7 straps, as in flow/shrimp_upe/pdn.tcl: a VDD and VSS pair every pitch
 M7_PITCH = 20.0
@@ -42,11 +45,15 @@ M7_OFFSET = 2.0
 M7_PAIR = 0.544 + 0.352 + 0.544
 PAIR_GAP = 2.0
 
-# Origins snap to common multiples of the track pitches (x: M1 to M7, y: M4 and M5),
+# Origins snap to common multiples of the track pitches (x: M1 to M7, y: M4 to M6),
 # so the partitions' pins stay on the top's tracks.
 ROW_HEIGHT = 0.27
 X_GRID = 0.576
 Y_GRID = 0.048
+# A partition's y origin is also a multiple of the M6 pitch (0.064 um). Off it,
+# each of the partition's M6 wires took two of the top's M6 tracks in detailed
+# routing against one in the global route's count.
+ORIGIN_Y_GRID = 0.192
 
 
 def snap(value, grid, mode="nearest"):
@@ -151,7 +158,7 @@ def build(arguments):
     for index in range(PARTITIONS):
         column, row = divmod(index, ROWS)
         x = snap(column_west + column * (partition_width + COLUMN_CHANNEL), X_GRID, "up")
-        y = snap(core[3] - (row + 1) * partition_height - row * CHANNEL, Y_GRID, "down")
+        y = snap(core[3] - (row + 1) * partition_height - row * CHANNEL, ORIGIN_Y_GRID, "down")
         slots.append({"instance": "u_carrier%d" % index, "x": x, "y": y, "orient": "R0",
                       "row": row, "column": column})
     channels_x = [slots[ROWS]["x"] - slots[0]["x"] - partition_width]
@@ -234,6 +241,20 @@ def build(arguments):
     for region in regions:
         region["box"] = [round(value, 4) for value in region["box"]]
 
+    # The global placer filled the corridor to about 75% and the east row
+    # channels to 40% with T_N's and T_S's logic, which left T_N at 23% and T_S
+    # at 3%, and the detailed router could not finish there. During global
+    # placement only, these areas take at most the given share of cells; the
+    # link slices move in afterwards.
+    density_limits = [{"box": [corridor_west, keepout[1], corridor_east, keepout[3]],
+                       "max_density": CORRIDOR_PLACE_DENSITY}]
+    for row in range(ROWS - 1):
+        density_limits.append({"box": [slots[ROWS]["x"], slots[row + 1]["y"] + partition_height,
+                                       corridor_west, slots[row]["y"]],
+                               "max_density": CHANNEL_PLACE_DENSITY})
+    for limit in density_limits:
+        limit["box"] = [round(value, 4) for value in limit["box"]]
+
     # partition outline and macros, data flow west to east
     p_core = [PARTITION_MARGIN, PARTITION_MARGIN,
               partition_width - PARTITION_MARGIN, partition_height - PARTITION_MARGIN]
@@ -284,6 +305,7 @@ def build(arguments):
             "keepout": keepout, "keepout_fraction": round(
                 (keepout[2] - keepout[0]) * (keepout[3] - keepout[1]) / (width * height), 4),
             "partitions": slots, "macros": [regfile], "pins": top_pins, "regions": regions,
+            "density_limits": density_limits,
             "channels_x": [round(c, 3) for c in channels_x],
             "channels_y": [round(c, 3) for c in channels_y],
             "max_routing_layer": "M7",
@@ -365,6 +387,10 @@ def write_outputs(summary, out_dir):
                 handle.write("  {name %s box %s move %d patterns {%s}}\n" % (
                     region["name"], tcl_value(region["box"]), region["move"],
                     " ".join("{%s}" % pattern for pattern in region["patterns"])))
+            handle.write("}\n")
+            handle.write("set ::floorplan_density_limits {\n")
+            for limit in plan["density_limits"]:
+                handle.write("  %s\n" % tcl_value(limit))
             handle.write("}\n")
 
 

@@ -36,6 +36,7 @@ export SCAN_EXCLUDE = *_sync.sync_meta* *_sync.q*
 
 # placement; the top's registers by region, long nets buffered before the tree
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/shrimp_upe/place_limits.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/shrimp_upe/regions.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/shrimp_upe/place_repair.tcl
 

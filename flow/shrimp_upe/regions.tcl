@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] region_members.tcl]
 set block [ord::get_db_block]
 set units [[$block getTech] getDbUnitsPerMicron]
 
+# the legalizer takes every blockage as full, so the placer's partial ones go
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # The global placer reads a region's free area as negative on this floorplan
 # (GPL-0302, then GPL-0304), and with the registers fixed in their boxes it
 # stalls at an overflow of about 0.7. It therefore places without regions, and
