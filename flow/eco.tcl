@@ -438,7 +438,34 @@ set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+
+# The router stops on a pin without an access point (DRT-1231), also on nets
+# that kept their wires (a scan enable beside a new hold cell at the top). The
+# wires of those nets go as well, and the router runs again.
+for { set attempt 1 } { 1 } { incr attempt } {
+  set failed [catch {
+    tee -variable route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+      -verbose 1 {*}$route_args]
+  } message]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if { $attempt >= 5 || [llength $pins] == 0 } {
+    error $message
+  }
+  foreach { line pin } $pins {
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" } {
+      error "eco: no pin $pin"
+    }
+    set net [$iterm getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: attempt $attempt stopped on $pin, wires of [$net getName] removed"
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

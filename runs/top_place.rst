@@ -669,3 +669,28 @@ global route ended without overflow after 17 iterations in 13 minutes, where run
     tns max -13.9
 
 Run q3 ran in a worktree of the committed flow with 14 threads.
+
+Detailed route of run q3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of run q3 (14 threads) took 95 minutes and ended after its 64 iterations with
+three violations, where run o2n's had stood at 19,190 after iteration 6:
+
+=========  ==========  ==========
+iteration  run o2n     run q3
+=========  ==========  ==========
+0          56,982      22,639
+1          35,650      6,070
+2          33,986      4,647
+3          23,918      415
+5          19,865      204
+10         stopped     62
+20                     10
+30 to 63               3
+=========  ==========  ==========
+
+The three that remained are spacing markers on M2 and M4 between top wires in the corridor and the
+edge of K's routing obstruction (x = 440.064 um), which has no metal in the GDS::
+
+    Viol/Layer          M2     M4
+    Metal Spacing        2      1
