@@ -439,9 +439,10 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-# The router stops on a pin without an access point (DRT-1231), also on nets
-# that kept their wires (a scan enable beside a new hold cell at the top). The
-# wires of those nets go as well, and the router runs again.
+# The router can stop on a pin without an access point (DRT-1231) whose net
+# kept its wires, as on a scan enable beside a new hold cell at the top, though
+# pin_access finds a preferred access point for every pin beforehand. The wires
+# of the nets that it names go as well, and the router runs again.
 for { set attempt 1 } { 1 } { incr attempt } {
   set failed [catch {
     tee -variable route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \

@@ -694,3 +694,39 @@ edge of K's routing obstruction (x = 440.064 um), which has no metal in the GDS:
 
     Viol/Layer          M2     M4
     Metal Spacing        2      1
+
+Sign-off of run q3 before its ECO pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run q3's routed database (``6_final``) was published with its views into a scratch clone of
+commit b4ccfb4 and signed off there as one whole run (``signoff run signoff/shrimp_upe.toml -j 6``),
+as a first look at the routed top before the ECO pass. Its groups::
+
+    PASS  placement, size, structure, design, equiv, crossings, parasitics, corners, power,
+          macros, coverage, bench, exceptions, constrained, sdc, rtl, gatesim
+    FAIL  grid         fail pins: 6 supply pins are on no net of their kind: clk_trunk_0/VDD, ...
+    OPEN  electrical   fail slew/func/SS: 85 pins over; worst place8350/A 0.4687 ns (at most 0.32)
+    OPEN  slack        fail setup/func/SS: -0.065563 ns, u_reorder.head_index[1] to
+                       u_reorder.read_entry[5]; 44 of 13157 endpoints miss
+                       fail hold/func/SS: -0.023436 ns, 22 endpoints; hold/func/FF: -0.016352 ns, 131
+    OPEN  ir           error run: the current of clk_trunk_0, clk_trunk_1, clk_trunk_2 cannot be counted
+    FAIL  lvs          fail shorts: 1 shorts: VDD to net9073
+    FAIL  clocks       fail port_skew/func/SS/clk: 0.08233 ns (at most 0.04545); 69 of 137 port registers
+                       fail slew/func/TT: 132.97 ps (at most 60), u_wb_slice.g_slice.skid_data[17]/CLK
+    FAIL  routing      fail rules/Metal_Spacing/M2: 2, rules/Metal_Spacing/M4: 1 (K's obstruction edge)
+                       fail rules/Short/M6: 4, VDD and net9073 at 384.080 114.256 um
+
+Causes, as far as they were read:
+
+- The three clock trunk buffers, which ``flow/shrimp_upe/clock_trunk.tcl`` adds before the tree,
+  had no supply connection, so the grid and drop groups could not count them. The script now
+  ends with ``global_connect``; the ECO pass also runs it, so its result has them connected.
+- The short: a top wire of ``net9073`` (a repeater's output in the middle row channel, to the
+  configuration slice of carrier 2 in the corridor) runs on M6 at y = 114.24 um inside the VDD
+  strap of ``u_carrier6`` (114.177 to 114.465 um in its view) and reaches it by a V6 via. The
+  detailed router reported this short at iteration 15 and not after iteration 20, so it no longer
+  saw it; why is not known. A routing obstruction over the partitions' supply straps on M6 in the
+  top's database would keep the router off them without relying on its pin check.
+- The slack, slew and skew misses are what the ECO pass is for; the port skew of the link
+  registers (82 ps at SS against the 45.5 ps budget) is the tree's, and the ECO does not move
+  clock pins of registers.

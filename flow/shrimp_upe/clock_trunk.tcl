@@ -59,6 +59,9 @@ foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $driven
 }
+
+# supply pins of the new buffers
+global_connect
 puts "clock_trunk: $index buffers from the clk pin to\
   ([format %.1f [expr {$centre_x / double($units)}]], [format %.1f [expr {$centre_y / double($units)}]]) um,\
   [llength $sinks] sinks on [$driven getName]"
