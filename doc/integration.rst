@@ -356,7 +356,7 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- The top has no finished detailed route on the changed RTL. Its global route ends without overflow since the top routes across the partitions in their free M6 tracks (run o2n), and its detailed route did not converge (stopped at 19,190 violations after iteration 6, no longer falling). Until it does, there is no top GDS, netlist, SPEF or timing view of the changed RTL.
+- The top of the changed RTL is routed (run q3, global route without overflow, detailed route to three markers) but not signed off, and its ECO pass has not finished. Before that pass it misses setup by 65.6 ps and hold by 23.4 ps at SS, port skew is 82 ps against 45.5 ps, and a top wire shorts to a partition's VDD strap on M6. The top's views are therefore not released.
 - The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
 - The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.

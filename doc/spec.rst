@@ -904,4 +904,4 @@ The worst case is the same 9 cycles as before the changes after freeze, since th
 Status
 ------
 
-The floorplan figures are the architecture's estimates. The register-port rate, the landing delay, the read latencies with the link slices, the bank windows and the window for start-position changes are derived here and have not been measured. The testbench exercises the register handshake and its resets. The regs run measures a posted write at 25.1 ns, and the envelope case, which rewrites idle banks on all carriers with runs of 3.125 beats a stream on average, passes with writes 27.4 ns apart on average. It does not run at the 30 ns write that the derivation takes, where its plan would fail. The partition's drop analysis fed at the M7 crossings gave 0.71% in the freeze run. On the changed RTL, the partition of run h with its three routed ECO passes gave 0.61% on VDD, +12.2 ps of hold at FF and +1.7 ps of setup at SS, and its whole sign-off run passes (project record "Partition closure: accumulate loop and routed ECO"). The top's global route on the changed RTL ends without overflow (run o2n, -9.3 ps of setup at SS on its parasitics), but its detailed route did not converge (stopped at 19,190 violations after iteration 6, no longer falling), so no link hop has been timed on a routed top (project record "Top placement, buffering and clock trunk").
+The floorplan figures are the architecture's estimates. The register-port rate, the landing delay, the read latencies with the link slices, the bank windows and the window for start-position changes are derived here and have not been measured. The testbench exercises the register handshake and its resets. The regs run measures a posted write at 25.1 ns, and the envelope case, which rewrites idle banks on all carriers with runs of 3.125 beats a stream on average, passes with writes 27.4 ns apart on average. It does not run at the 30 ns write that the derivation takes, where its plan would fail. The partition's drop analysis fed at the M7 crossings gave 0.71% in the freeze run. On the changed RTL, the partition of run h with its three routed ECO passes gave 0.61% on VDD, +12.2 ps of hold at FF and +1.7 ps of setup at SS, and its whole sign-off run passes (project record "Partition closure: accumulate loop and routed ECO"). The top of the changed RTL is routed (run q3), and its sign-off before the ECO pass reads -65.6 ps of setup and -23.4 ps of hold at SS and 82 ps of port skew against the 45.5 ps budget (project record "Top placement, buffering and clock trunk"). The link hops' skew in the clock-tree report has not yet been read hop by hop.

@@ -57,7 +57,7 @@ o2n, top                   top     detailed route   -9.3 (GR)  -0.08 (GR)    -11
 o2p, top                   top     global route     n/a        n/a           n/a       n/a    194 (13)      o2n at 0.15 adjustment, stopped
 q1, top                    top     tree             -187 (3)   -0.80 (3)     +10 (3)   n/a    not run       20% place limits, stopped
 q2, top                    top     tree             -12.0 (3)  -0.02 (3)     +10 (3)   n/a    not run       35% place limits
-q3, top                    top     global route     -3.3 (GR)  -0.01 (GR)    +10 (3)   n/a    0 edges       q2 and M6 grid origins
+q3, top                    top     sign-off (15)    -65.6      -0.65         -23 (SS)  3      0 edges       q2 and M6 grid origins
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -75,5 +75,6 @@ routing group; the count is of its rule violations. (7) the congestion report's 
 iteration 5. (11) horizontal, iteration 10; these runs read the routed partition's view, whose
 obstruction leaves the channels 8 um wide where the earlier views left 10 um. (12) horizontal,
 iteration 15. (13) horizontal, iteration 25. (14) the detailed route stopped at 19,190 violations
-after iteration 6, not converging.
+after iteration 6, not converging. (15) before its ECO pass; DRC is the router's count, and
+sign-off also found one M6 short to a partition's VDD strap.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

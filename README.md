@@ -13,13 +13,15 @@ the reorder buffer (`fakeregfile_128x64`) and the register port. The memory rele
 
 The design is **not signed off as a whole**. The partition `upe_carrier` is: its whole sign-off
 run on the changed RTL says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c). The
-top `shrimp_upe` has no finished detailed route on the changed RTL. Its global route now ends
-without overflow (run o2n, `runs/top_place.rst`): the partition's view leaves the partition's free
-M6 tracks to the top, carrier 2's row slices stand in the middle row channel, and the top's clock
-nets take the default rule. Its detailed route did not converge (stopped at 19,190 violations after iteration 6, no longer falling), so every top figure below is from the global route, the tree or the
-routed pass on the frozen RTL. The misses stand in `signoff/pending` with their figures, causes
-and attempts. The picture of the routed top from the routed pass (frozen RTL) is
-`runs/images/shrimp_upe_routed.png`.
+top `shrimp_upe` now routes on the changed RTL (run q3, the committed flow of b4ccfb4 on 14
+threads, `runs/top_place.rst`): its global route ends without overflow in 13 minutes and its
+detailed route with three markers in 95 minutes, after the placer was kept from filling the
+corridor beside the keep-out and the partitions were put on the top's M6 tracks. Its sign-off before
+the ECO pass misses setup by 65.6 ps and hold by 23.4 ps, with 85 slew pins, 82 ps of port skew,
+one short of a top wire on a partition's supply strap and unconnected supply pins of the clock
+trunk. The top's ECO pass stopped twice in its detailed route and did not finish in this session.
+The misses stand in `signoff/pending` with their figures, causes and attempts. The routed top of
+run q3 is `runs/images/shrimp_upe_routed.png`.
 
 ## Targets and measured results
 
@@ -34,25 +36,25 @@ derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top: no finished detailed route on the changed RTL; o2n at global route -9.3 ps setup (TNS -79.1 ps), and after its tree -119.5 ps hold at FF on the reorder RAM's write data, not repaired; the routed pass's top was -667.3 ps setup and -58.6 ps hold | h; o2n; routed |
-| scan shift | 100 MHz | partition shift mode: setup and hold met; top not routed on the changed RTL | h |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, before its ECO pass: setup -65.6 ps at SS (44 endpoints), hold -23.4 ps at SS and -16.4 ps at FF; flat timing of both levels -86.5 ps setup and -26.8 ps hold | h; q3 |
+| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-23.4 ps at SS) before the ECO pass | h; q3 |
 | register port clock | 200 MHz asynchronous | its paths meet in t4 after the tree (placement parasitics) | t4 |
 | uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; sdc, constrained and exceptions pass on the partition; partition port skew 27.0 ps | h |
 | throughput | 2000 REs per 1000 cycles a partition | 2000 | h, partition sign-off (bench) |
 | pilot to write-back latency | at most 9 cycles | 9; over the workload run 31,493 beats in 7 cycles, 1,489 in 8 and 210 in 9, the same on the RTL and on the partition's synthesized and final netlists (`make latency-table`) | h, partition sign-off (bench, gatesim) |
 | register-port rate for load-state rewrites | 16,384 context writes a 0.5 ms slot | a posted write measured at 25.1 ns by the bench, about 20,000 a slot | h, partition sign-off (bench) |
-| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells (`make check-vt-share-upe_carrier`) | h |
+| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 3.87% of 38,634 cells, flat 13.75% of 271,026 (`make check-vt-share`) | h; q3 |
 | outline | 2:1 at 53% starting utilization | 489.24 x 244.62 um, 53.0% flat (fixed at freeze); partition 202.752 x 54.576 um | freeze; h |
 | keep-out | about 6% of the outline, east edge | 6.03%, centred on the east edge, blocked on M1 to M7 | routed |
-| channels between partitions | at most 10 um | 7.97 to 9.79 um between the partitions' outlines; the top also routes across the partitions in their free M6 tracks, and its global route ends without overflow | routed; o2n |
+| channels between partitions | at most 10 um | 7.97 to 9.79 um between the partitions' outlines (8.016 um between rows since the M6 grid origins); the top also routes across the partitions in their free M6 tracks | routed; q3 |
 | pin edges | pilot west; results, gains north; register port south | 0 pins off their edge | routed |
-| layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6 (routing check passes); the top's global route uses M2 to M7, with M8 in its range at no capacity | h; o2n |
+| layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6 (routing check passes); the top's routed wires on M2 to M7 | h; q3 |
 | static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top grid 1.42% on VDD and 1.52% on VSS on the routed pass's database rebuilt with it (`runs/top_grid.rst`), not measured on a top routed with it | h; grid |
-| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top hop skew not measured on a routed top | h |
+| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`, before the ECO pass) skew 436.9 ps over all of its registers and insertion up to 790.6 ps at SS, and sign-off's port skew 82.3 ps against 45.5 ps | h; q3 |
 | size | about 27,000 cells a partition, 16,000 at the top | 27,465 a partition and 23,885 at the top (with the link slices and the write-back slice) at synthesis | h; t6 |
 | power | (not a target) | partition 30.95 mW | h, partition sign-off |
 | RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings and structure pass on the synthesized netlist and the database after the tree (`signoff run --only`, no routed top) | h; t6 |
-| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in the partition's final netlist, LEF and GDS and in the platform's LEF set (`scripts/check_withdrawn.py` on those files, since `make check-withdrawn-final` needs the top's results) | h |
+| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`, on run q3 before its ECO pass) | h; q3 |
 | scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's 36 chains through a routed top not run on the changed RTL | h |
 | mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value | h, partition sign-off |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches | h, partition sign-off |
@@ -119,22 +121,26 @@ figure and attempts):
   floorplan, withdrawn macro) pass on its results, and each fails on its bad input. Nine ECOs led
   there; each and its cause is in `runs/partition_closure.rst`.
 - Top: the finalizer's write-back and the carrier enables are registered across the keep-out
-  (64ea306), and the top places and meets setup within about 1 ps after its tree. Its global route
-  ends without overflow since three changes (commits bf43201 to c485c7a, run o2n): the partition's view now
-  obstructs M6 only where the partition has metal, so the top routes across the partitions in the
-  free tracks; carrier 2's row slices stand in the middle row channel; and the top's clock nets take
-  the default rule, since the global router otherwise restarts its iterations once for each
-  congested clock net. The detailed route of run o2n did not converge (stopped at 19,190 violations after iteration 6, no longer falling), and the
-  hold misses of the tree on the reorder RAM's write data were not repaired; the top's routed ECO
-  pass (`make eco-shrimp_upe`) is written and has not run (`runs/top_place.rst`).
-- Flat timing, the top's scan shift simulation through all 36 chains, the top's SLVT share and
-  clock tree, and the withdrawn-macro check on the top's final results need a routed top and were
-  not run on the changed RTL. The top's rtl, equiv, crossings and structure groups pass on its
-  synthesized netlist and its database after the tree.
+  (64ea306). Its global route ends without overflow since the partition's view leaves the
+  partition's free M6 tracks to the top, carrier 2's row slices stand in the middle row channel and
+  the clock nets take the default rule (bf43201 to c485c7a). The detailed route of run o2n then
+  stalled at about 19,000 violations, in the corridor beside the keep-out, which the placer had
+  filled to 73 to 78% with T_N's and T_S's logic, and on M6 over the partitions of rows 1 to 3,
+  which stood off the top's M6 tracks. With the corridor and the east channels limited to 35% during
+  global placement and the partitions' origins on the M6 grid (63e167f), run q3 routed to three
+  markers. Its first sign-off is recorded in `runs/top_place.rst`. The top's ECO pass, which adds
+  hold cells, SLVT swaps and slew buffers and keeps every untouched wire, stopped twice in its
+  detailed route on pins without access points (DRT-1231); it now removes the wires of the nets
+  that the router names and routes again, and its third attempt was still running at the end of
+  this session.
+- The own checks on run q3 before its ECO pass: the SLVT share (3.87% at the top, 13.75% flat),
+  the withdrawn-macro check and the clock-tree report pass; flat timing fails (-86.5 ps setup and
+  -26.8 ps hold at SS). The floorplan check on the final top and the top's scan shift simulation
+  were not finished on it.
 - A `make signoff` in a fresh clone of 41760fb rebuilt the partition to the same final netlist
   and Liberty views as the signed-off one, and was stopped while the top's global route was still
   iterating after 85 minutes (`runs/clean_signoff.rst`).
-- Release 1.0 and the top's hand-off views wait for a routed top. `make handoff HANDOFF_LEVELS=upe_carrier`
+- Release 1.0 and the top's hand-off views wait for a signed-off top, or at least its ECO pass. `make handoff HANDOFF_LEVELS=upe_carrier`
   gathers the partition's views with their checksums.
 - Two cases of the second plan review are settled by the two load-state banks and the software
   rules of the interface specification; `doc/design_review.rst` lists the cases and the
