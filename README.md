@@ -135,8 +135,9 @@ figure and attempts):
   this session.
 - The own checks on run q3 before its ECO pass: the SLVT share (3.87% at the top, 13.75% flat),
   the withdrawn-macro check and the clock-tree report pass; flat timing fails (-86.5 ps setup and
-  -26.8 ps hold at SS). The floorplan check on the final top and the top's scan shift simulation
-  were not finished on it.
+  -26.8 ps hold at SS). The floorplan check passes every item but the flat starting utilization,
+  54.6% on the changed RTL's synthesis against the 53% at which the outline was fixed at freeze.
+  The top's scan shift simulation was not finished on it.
 - A `make signoff` in a fresh clone of 41760fb rebuilt the partition to the same final netlist
   and Liberty views as the signed-off one, and was stopped while the top's global route was still
   iterating after 85 minutes (`runs/clean_signoff.rst`).
