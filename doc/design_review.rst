@@ -216,7 +216,8 @@ Weaknesses found since the reviews, and not fixed:
   bound forbids. Their budget is 300 ps of top route. At the top's global route two such paths
   took 145 and 289 ps.
 - The top's link slices add about 7,200 cells at synthesis (23,836 against 16,591 at freeze), which
-  takes the flat starting utilization of the fixed outline to about 54.0%, against 53% at freeze.
+  takes the flat starting utilization of the fixed outline to 54.6% with the other changes after
+  freeze (the floorplan check on run q3), against 53% at freeze.
 - The placer rejects the top's placement boxes as regions (GPL-0302, GPL-0304), and fixing
   registers in their boxes did not converge. Link slices are moved into their boxes after global
   placement. T_N and T_S are measured only.
@@ -245,6 +246,16 @@ Weaknesses found since the reviews, and not fixed:
 - The specification first stated that the accumulator's write buffer is never read by a following
   run of the same user. The retiming showed the case (user A, one beat of B, then A at full rate),
   the forwarding path was kept, and the specification's argument was corrected.
+
+- The top's detailed router reported a top wire on a partition's VDD strap on M6 at iteration 15
+  of run q3 and not after iteration 20, though the wire stayed there and sign-off finds the
+  short. Nothing in the flow yet keeps top wires off the partitions' supply straps except the
+  router's own pin check.
+- The top's ECO pass can stop in its detailed route on a pin without an access point (DRT-1231)
+  late in its iterations, after about 50 minutes, on nets that kept their wires. It removes
+  those nets' wires and routes again, which costs a whole detailed route of the ECO each time.
+  ``pin_access`` beforehand finds an access point for every pin, so the pins cannot be found in
+  advance.
 
 Weaknesses of earlier lists that the changes after the first routed pass address, each still to
 be confirmed by the runs that the pending list names: the clock-gate enables from ports (all
