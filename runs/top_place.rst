@@ -703,7 +703,8 @@ commit b4ccfb4 and signed off there as one whole run (``signoff run signoff/shri
 as a first look at the routed top before the ECO pass. Its groups::
 
     PASS  placement, size, structure, design, equiv, crossings, parasitics, corners, power,
-          macros, coverage, bench, exceptions, constrained, sdc, rtl, gatesim
+          macros, coverage, bench, exceptions, constrained, sdc, rtl, gatesim, mutants, goals, faults
+    FAIL  drc          fail pending/*: nothing fails under the pending row shrimp_upe:drc: remove the row
     FAIL  grid         fail pins: 6 supply pins are on no net of their kind: clk_trunk_0/VDD, ...
     OPEN  electrical   fail slew/func/SS: 85 pins over; worst place8350/A 0.4687 ns (at most 0.32)
     OPEN  slack        fail setup/func/SS: -0.065563 ns, u_reorder.head_index[1] to
@@ -715,6 +716,11 @@ as a first look at the routed top before the ECO pass. Its groups::
                        fail slew/func/TT: 132.97 ps (at most 60), u_wb_slice.g_slice.skid_data[17]/CLK
     FAIL  routing      fail rules/Metal_Spacing/M2: 2, rules/Metal_Spacing/M4: 1 (K's obstruction edge)
                        fail rules/Short/M6: 4, VDD and net9073 at 384.080 114.256 um
+
+The DRC group found no marker beyond the stock rules on the routed GDS (its one failing item was
+the pending row, now removed), in 66 minutes of the run's 66. The record group fails because
+``runs/signoff.csv`` has no row of the top yet, and the levels group there because the scratch
+clone held no partition run. The verdict was SIGNOFF FAIL with 20 groups passing.
 
 Causes, as far as they were read:
 

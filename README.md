@@ -19,7 +19,7 @@ detailed route with three markers in 95 minutes, after the placer was kept from 
 corridor beside the keep-out and the partitions were put on the top's M6 tracks. Its sign-off before
 the ECO pass misses setup by 65.6 ps and hold by 23.4 ps, with 85 slew pins, 82 ps of port skew,
 one short of a top wire on a partition's supply strap and unconnected supply pins of the clock
-trunk. The top's ECO pass stopped twice in its detailed route and did not finish in this session.
+trunk. Its DRC group passes on the routed GDS, and 20 of sign-off's groups pass in all. The top's ECO pass stopped twice in its detailed route and did not finish in this session.
 The misses stand in `signoff/pending` with their figures, causes and attempts. The routed top of
 run q3 is `runs/images/shrimp_upe_routed.png`.
 
