@@ -718,7 +718,7 @@ as a first look at the routed top before the ECO pass. Its groups::
                        fail rules/Short/M6: 4, VDD and net9073 at 384.080 114.256 um
 
 The DRC group found no marker beyond the stock rules on the routed GDS (its one failing item was
-the pending row, now removed), in 66 minutes of the run's 66. The record group fails because
+the pending row, now removed); it ended 66 minutes into the run, last of the groups. The record group fails because
 ``runs/signoff.csv`` has no row of the top yet, and the levels group there because the scratch
 clone held no partition run. The verdict was SIGNOFF FAIL with 20 groups passing.
 
