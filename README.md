@@ -19,8 +19,9 @@ detailed route with three markers in 95 minutes, after the placer was kept from 
 corridor beside the keep-out and the partitions were put on the top's M6 tracks. Its sign-off before
 the ECO pass misses setup by 65.6 ps and hold by 23.4 ps, with 85 slew pins, 82 ps of port skew,
 one short of a top wire on a partition's supply strap and unconnected supply pins of the clock
-trunk. Its DRC group passes on the routed GDS, and 20 of sign-off's groups pass in all. The top's ECO pass stopped twice in its detailed route and did not finish in this session.
-The misses stand in `signoff/pending` with their figures, causes and attempts. The routed top of
+trunk. Its DRC group passes on the routed GDS, and 20 of sign-off's groups pass in all. The
+top's ECO pass stopped twice in its detailed route and did not finish in this session. The misses
+stand in `signoff/pending` with their figures, causes and attempts. The routed top of
 run q3 is `runs/images/shrimp_upe_routed.png`.
 
 ## Targets and measured results
@@ -29,9 +30,9 @@ Figures name the run that made them (`runs/index.rst`). "h" is the partition run
 43aa98c with the three routed ECO passes of ecb945c (`make eco-upe_carrier`), signed off as one
 whole run in `build/signoff/upe_carrier` and recorded in `runs/signoff.csv` by
 `signoff run --record` (`runs/partition_closure.rst`). "routed" is the routed pass of both levels
-on the frozen RTL (`runs/routed_pass.rst`), the last top that was routed. "t4" and "t6" are the
-top on the changed RTL through its clock tree (t6 with the write-back slice of 64ea306), on the
-partition's views (`runs/top_place.rst`). Every slack rests on the SRAMs' typical-only views,
+on the frozen RTL (`runs/routed_pass.rst`). "q3" is the top on the changed RTL, routed by the
+committed flow of b4ccfb4 on 14 threads and signed off before its ECO pass in a scratch clone
+(`runs/top_place.rst`); "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
 derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
