@@ -53,7 +53,7 @@ derated by 10%, so it is an estimate.
 | static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top grid 1.42% on VDD and 1.52% on VSS on the routed pass's database rebuilt with it (`runs/top_grid.rst`); on the routed top of q3 sign-off's drop analysis did not run, because the clock trunk buffers' supply pins were on no net | h; grid; q3 |
 | clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`, before the ECO pass) skew 436.9 ps over all of its registers and insertion up to 790.6 ps at SS, and sign-off's port skew 82.3 ps against 45.5 ps | h; q3 |
 | size | about 27,000 cells a partition, 16,000 at the top | 27,465 a partition and 23,885 at the top (with the link slices and the write-back slice) at synthesis | h; t6 |
-| power | (not a target) | partition 30.95 mW; top's own cells 14.96 mW (sign-off's power group, q3 before its ECO pass) | h; q3 |
+| power | (not a target) | partition 30.95 mW; top 14.96 mW in sign-off's power figure, which counts the partitions and the reorder RAM only as far as their Liberty views state power (q3 before its ECO pass) | h; q3 |
 | RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top of q3 | h; q3 |
 | withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`, on run q3 before its ECO pass) | h; q3 |
 | scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains on q3 had not finished at the end of this session; the floorplan check finds the top's four chains balanced and every scan flop chained | h; q3 |
