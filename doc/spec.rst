@@ -432,7 +432,7 @@ The readout link, the configuration link and the read return run between a parti
 
 The readout links end at the arbiter in T_N, so the east column's two south rows pass K in the corridor. The configuration links and read returns start and end at the register port in T_S, so the east column's two north rows pass K instead. Each registered slice adds one cycle of latency and nothing else. The slices hold a link's next beats close to the arbiter, so the arbiter's pacing of four cycles a record and the finalizer's 26 cycles a user are unchanged. The register port's figures with the added cycles are derived under Register-port rate.
 
-Two paths between T_N and T_S cross K besides the links. The finalizer's write-back (carrier, user and word 2) reaches the register port through ``u_wb_slice``, a slice with a skid buffer, so that no path runs from the finalizer to the link's holding registers in one cycle. The finalizer hands over its write-back as soon as the slice has room, and the slice offers it to the register port, which takes it once the holding registers of that link are free. A write-back comes at most once in 26 cycles and a link's holding registers free within a few cycles, so the slice is empty whenever the next one comes, and the finalizer never waits on it. Each write-back reaches its link one cycle later than without the slice. The carrier enables are registered again beside the reorder buffer (``enable_copy``), so a write to ``CARRIER_ENABLE`` takes effect at the reorder buffer one cycle later than at the register port, and a core reset sets both copies. In placement run p2 (project record "Top placement, buffering and clock trunk") the write-back path was 775 ps short.
+Two paths between T_N and T_S cross K besides the links. The finalizer's write-back (carrier, user and word 2) reaches the register port through ``u_wb_slice``, a slice with a skid buffer, so that no path runs from the finalizer to the link's holding registers in one cycle. The finalizer hands over its write-back as soon as the slice has room, and the slice offers it to the register port, which takes it once the holding registers of that link are free. A write-back comes at most once in 26 cycles and a link's holding registers free within a few cycles, so the slice is empty whenever the next one comes, and the finalizer never waits on it. Each write-back reaches its link one cycle later than without the slice. The carrier enables are registered again beside the reorder buffer (``enable_copy``), so a write to ``CARRIER_ENABLE`` takes effect at the reorder buffer one cycle later than at the register port, and a core reset sets both copies. In placement run p2 (project record "Top placement, buffering and clock trunk") the write-back path was 775 ps short. The slice is moved into a box of its own halfway along K in the corridor, about 80 um from the finalizer and from the register port. Left to the placer, its registers split between T_N and T_S, and their gated clock net ran 160 um from one buffer, with 133 ps of clock slew at TT (run q3).
 
 Software rules
 --------------
@@ -655,6 +655,8 @@ Clock tree
 
 ``clk`` enters at the south edge below the channel between the columns. Three ``BUFx12_ASAP7_75t_L`` carry it up that channel, 40 um apart, to its crossing with the middle row channel at (212.8, 122.4) um, the centre of the eight partition clock pins (``flow/shrimp_upe/clock_trunk.tcl``). The tree is built from there. One branch reaches the partition clock pins and the top's clock gates, the other the top's registers in T_N, T_S, the corridor and the bands beside the partitions. The tree builder delays the second branch by the insertion delay of the partition's timing view (316.6 ps at SS), the latency of its latest register, whereas most of the partition's port registers sit 120 to 330 ps behind its clock pin. Each delay chain of the second branch therefore gives up its last four buffers after the tree is built (``flow/shrimp_upe/clock_balance.tcl``), 90 to 150 ps at SS. The RAM clock pins join the nearest leaf of the register branch.
 
+The port budgets count from the mean clock arrival at all of the top's registers, and sign-off holds every register on a port path within 5% of the period (45.5 ps) of that mean. The tree builder balances each gated branch on its own, so the reorder buffer's result registers, behind their own clock gate, came out 56 ps early at SS and the gain slice's registers up to 55 ps late (run q3). After the tree is built, the registers on port paths are therefore brought to the mean at SS (``flow/shrimp_upe/port_clock_balance.tcl``). A late group moves from its leaf buffer to a buffer of its own, fed from the net above that leaf, so the leaf's other registers keep their clock. Each early group then gets a chain of ``BUFx4_ASAP7_75t_L`` at its clock pins, one buffer a round, until its mean arrival is within 12 ps of the mean.
+
 A link hop runs between a partition's port register and a top register, or between two top registers. The skew budget of a hop, the difference of its capture and launch clock arrivals, is 60 ps at SS either way. The same budget holds between the mean clock arrival at the top's registers, to which the port budgets refer, and the partition's ingress registers, because every picosecond by which the top is clocked later comes out of the 300 ps that the east column's pilot buses have for their route across the top. The skew is measured flat, on the partition's netlist and parasitics at each instance.
 
 Crossings
@@ -770,7 +772,7 @@ The first floorplan had 6 um channels and a keep-out as wide as the strip. Its g
 - The east-column partitions take their pilot buses from the west pins through the horizontal channels, about 220 um, with no register at the top. C5 and C6, beside K, route their readout links around it to T_N and T_S.
 - Horizontal top routes run in the channels and, on M6, across the partitions in the tracks that the partition's own wires leave free. Vertical top routes may cross the partitions on M7.
 
-The routed partition uses 27% of its M6 tracks by length, and 180 of its 852 M6 tracks carry no wire at all. Its view (``flow/abstract.tcl``) therefore obstructs M1 to M5 over the whole outline and M6 only where the partition has metal, and the top's router uses the rest. A view that obstructed M6 as well left the top's horizontal wires only the row channels, 8 um wide once the partition routes in the 1 um between its rows and its edge, and no global route of the top converged in them (project record "Top placement, buffering and clock trunk", runs t3 to t8). The global router merges all obstructions of a block on one layer into their bounding box, so the top's flow takes the partition as a cell while the global router runs (``GLOBAL_ROUTE_OPEN_MASTERS``, ``flow/hooks/fastroute.tcl``). The detailed router, the database and sign-off keep it a block with the view's obstructions. A top wire over a partition runs beside the partition's own M6 wires, and the coupling between them is in neither level's extraction.
+The routed partition uses 27% of its M6 tracks by length, and 180 of its 852 M6 tracks carry no wire at all. Its view (``flow/abstract.tcl``) therefore obstructs M1 to M5 over the whole outline and M6 only where the partition has metal, and the top's router uses the rest. A view that obstructed M6 as well left the top's horizontal wires only the row channels, 8 um wide once the partition routes in the 1 um between its rows and its edge, and no global route of the top converged in them (project record "Top placement, buffering and clock trunk", runs t3 to t8). The global router merges all obstructions of a block on one layer into their bounding box, so the top's flow takes the partition as a cell while the global router runs (``GLOBAL_ROUTE_OPEN_MASTERS``, ``flow/hooks/fastroute.tcl``). The detailed router, the database and sign-off keep it a block with the view's obstructions. A top wire over a partition runs beside the partition's own M6 wires, and the coupling between them is in neither level's extraction. The partitions' M6 supply straps are pins of the view, and in run q3 the detailed router left a signal wire with its V6 via on a VDD strap, a short that it reported at its 15th iteration and no more after its 20th. Before the global route, every M6 supply shape of a partition therefore gets a routing obstruction of its own size in the top's database (``flow/shrimp_upe/strap_obstructions.tcl``).
 
 Top placement
 ~~~~~~~~~~~~~
@@ -787,11 +789,12 @@ corridor            426.8 to 439.0, 48.9 to 195.7               ``g_readout[5,6]
 beside C0 to C3     207.9 to 217.7, the partition's rows        ``g_readout[c].u_near``, ``u_*_part``               moved
 beside C4 to C7     420.5 to 426.8, the partition's rows        ``g_readout[c].u_near``, ``u_*_part``               moved
 row channels        289.7 to 350.2, below rows 0, 1 and 2       ``u_*_row`` of C0 and C1, of C2, and of C3          moved
+write-back          426.8 to 439.0, 114.3 to 130.3              ``u_wb_slice``                                      moved
 ==================  ==========================================  ==================================================  ==========
 
 T_N and T_S are left to the timing-driven placer. Moving their groups into their boxes as well left their logic spread between the boxes and the west column, and the placed WNS fell from -161 ps to -744 ps. The global placer cannot take the boxes as regions (it reads their free area as negative), so no box is a placement region in the database. Left alone, the placer drew T_N's and T_S's logic into the corridor and the east row channels, towards the links, and after the tree the corridor held cells on 73 to 78% of its area while T_N held 23% and T_S 3%. During global placement the corridor and the east column's row channels are therefore partial blockages that take cells on at most 35% of their area (``flow/shrimp_upe/place_limits.tcl``). They are removed before the slices move in, because the legalizer takes every blockage as full. At 35% the corridor ends at 50 to 54% after the tree, T_N at 35% and T_S at 25%, with setup and hold met after the tree's repair. At 20% the repair after the tree stopped at -187 ps (project record "Top placement, buffering and clock trunk", runs q1 to q3).
 
-Long top nets are buffered at placement, and no repair follows the global route. The wire estimate of the top (``flow/hooks/set_rc.tcl``) takes the layer mix that the global route gives nets of over 100 um (M2, M4 and M6 across, M3, M5 and M7 up) and its guides' length, 1.24 times the pins' half perimeter. A second repair puts a repeater at least every 120 um of estimated wire, with 20% margins on slew and capacitance, because the router takes top nets around the partitions. The partitions' timing views give their inputs no slew limit, so the flow holds the whole design, partition pins included, to the cells' 320 ps, and timing repair after the clock tree keeps the repeaters of placement.
+Long top nets are buffered at placement, and no repair follows the global route. The wire estimate of the top (``flow/hooks/set_rc.tcl``) takes the layer mix that the global route gives nets of over 100 um (M2, M4 and M6 across, M3, M5 and M7 up) and its guides' length, 1.24 times the pins' half perimeter. A second repair puts a repeater at least every 120 um of estimated wire, with 20% margins on slew and capacitance, because the router takes top nets around the partitions. The partitions' timing views give their inputs no slew limit, so the flow holds the whole design, partition pins included, to the cells' 320 ps, and timing repair after the clock tree keeps the repeaters of placement. That repair works to 40 ps of setup slack, because the worst path of run q3 lost 63 ps between the global route's estimate and sign-off's extraction of the detailed route.
 
 The global router counts the M8 straps above its top layer as blockages of M7, which left M7 under the top's M8 grid without capacity (675,922 M7 resources against 1,618,602 with M8 in the range, project record "Top placement, buffering and clock trunk"). The flow therefore gives the global router the range M2 to M8 with no capacity on M8, so no signal is routed there, and sets the range back to M2 to M7 before the detailed router. With M7 counted in full, the global route of the changed RTL still overflowed horizontally in the row channels. Three changes let it end without overflow (project record "Top placement, buffering and clock trunk", runs o1 to o2n). The top routes across the partitions in their free M6 tracks (Floorplan). The row slices of carriers 2 and 3 stand in different channels, because their links together overflowed the south channel east of the slices, where the placer also puts the register port's link registers. The top's clock nets are routed with the default rule, because with the tree's non-default rules the global router restarts its iterations once for each congested clock net. Keeping T_N and T_S in their boxes, or the register port's link registers in T_S, crowded T_S and the corridor (runs p2 and o3), so those registers are left to the placer.
 

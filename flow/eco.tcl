@@ -422,6 +422,50 @@ foreach inst $locked {
 }
 check_placement
 
+# A kept wire can end on an access point that a new neighbour now blocks, and
+# the router then stops on that pin (DRT-1231, twice in the top's ECO of run
+# q3, each time on the scan enable of a register beside a new hold cell). The
+# signal nets of the cells that abut a new or moved cell in its row are routed
+# again as well.
+set bin_size [expr { round(2.0 * [[$block getTech] getDbUnitsPerMicron]) }]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for { set bin [expr { [$box xMin] / $bin_size }] } { $bin <= [$box xMax] / $bin_size } { incr bin } {
+    dict lappend bins "[$box yMin],$bin" $inst
+  }
+}
+set neighbours [dict create]
+set gap [expr { round(0.1 * [[$block getTech] getDbUnitsPerMicron]) }]
+foreach inst [concat $added [lmap name [dict keys $moved_buffers] { $block findInst $name }]] {
+  if { $inst eq "NULL" } {
+    continue
+  }
+  set box [$inst getBBox]
+  for { set bin [expr { ([$box xMin] - $gap) / $bin_size }] } { $bin <= ([$box xMax] + $gap) / $bin_size } { incr bin } {
+    if { ![dict exists $bins "[$box yMin],$bin"] } {
+      continue
+    }
+    foreach other [dict get $bins "[$box yMin],$bin"] {
+      set other_box [$other getBBox]
+      if { $other ne $inst && [$other_box xMax] >= [$box xMin] - $gap && [$other_box xMin] <= [$box xMax] + $gap } {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set before_count [dict size $touched]
+dict for {name other} $neighbours {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+puts "eco: [dict size $neighbours] neighbours of new or moved cells add\
+  [expr { [dict size $touched] - $before_count }] nets to route again"
+
 # new guides and wires for the touched nets only; the router keeps every
 # other net's wires through its first passes
 dict for {name value} $touched {

@@ -35,6 +35,7 @@ ROW_SLICE_X = 320.0
 # A 20 um box held 191 um2 of row slices in about 160 um2 of channel, and the
 # global route then ran out of tracks there; 60 um keeps them near 40%.
 ROW_SLICE_WIDTH = 60.0
+WRITE_BACK_HALF_HEIGHT = 8.0
 # share of the corridor and the east row channels open to the global placer, in percent
 CORRIDOR_PLACE_DENSITY = 35
 CHANNEL_PLACE_DENSITY = 35
@@ -217,6 +218,13 @@ def build(arguments):
         {"name": "corridor", "box": [strip_logic_west, keepout[1], corridor_east, keepout[3]],
          "patterns": [r"^g_readout\[\d\]\.g_detour\.u_far\.", r"^g_link\[\d\]\.u_(ctx|cfg|ret)_corr\."],
          "move": True},
+        # The write-back slice's registers were split between T_N and T_S, and
+        # its gated clock net ran 160 um from one buffer (133 ps of clock slew at
+        # TT in run q3). It now sits halfway along the keep-out, about 80 um
+        # from the finalizer and from the register port.
+        {"name": "write_back", "box": [strip_logic_west, (keepout[1] + keepout[3]) / 2 - WRITE_BACK_HALF_HEIGHT,
+                                       corridor_east, (keepout[1] + keepout[3]) / 2 + WRITE_BACK_HALF_HEIGHT],
+         "patterns": [r"^u_wb_slice\."], "move": True},
     ]
     # The row slices of carriers 2 and 3 take different channels, since their
     # links in one channel overflowed the global route east of the slices.

@@ -57,4 +57,10 @@ foreach chain $chains {
 }
 puts "clock_balance: $count delay buffers taken out of [llength $chains] chains"
 
+source [file join [file dirname [info script]] port_clock_balance.tcl]
+
+# In run q3 the worst path went from -3 ps after global route to -66 ps at
+# sign-off, after detailed routing and extraction, so the repair after the
+# tree works to 40 ps of setup slack.
+set ::env(SETUP_SLACK_MARGIN) 40
 source [file join [file dirname [info script]] .. hooks post_cts.tcl]

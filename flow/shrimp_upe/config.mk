@@ -47,6 +47,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/shrimp_upe/clock_trunk.tcl
 export SKIP_BUFFER_REMOVAL = 1
 export POST_CTS_TCL = $(FLOW_DIR)/shrimp_upe/clock_balance.tcl
 
+# the partitions' M6 supply shapes become routing obstructions
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/shrimp_upe/strap_obstructions.tcl
+
 # routing; with the repeaters of placement the global route at 0.15 kept 150
 # overflows in the middle row channel at x = 300 to 330 um after 30 iterations, and
 # the flow's incremental route then stops on them (GRT-0116)
