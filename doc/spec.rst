@@ -711,6 +711,8 @@ Flops and clock buffers are LVT. SLVT is used for timing repair up to 28% of the
 
 The partition's routed ECO (``flow/eco.tcl`` and ``flow/eco_swap.tcl``, run twice, the second time on the first's extraction) closes its last setup misses by swapping the combinational gates of paths under a 5 ps margin at the slow corner to their SLVT twins, which have the same layout, once before its detailed route and once on its extraction, and keeps the level's SLVT share under 27%. It also moves each RAM clock pin that shares a register leaf, with the registers nearer to it than to the leaf buffer, to a copy of that leaf buffer driven by the same net, so that the leaf's load and wire stay within the 60 ps clock slew limit at TT.
 
+The same scripts serve the top. Only the touched nets lose their wires, and so do the signal nets of the cells that abut a new or moved cell in its row, because a kept wire can end on an access point that the new neighbour blocks, and the router then stops on that pin (DRT-1231, twice in run q3's ECO). The ECO's detailed route ends at iteration 40 (``ECO_ROUTE_END_ITERATION``). The partition's ECO routes end in 7, while the top's of run q3 stood at 46 violations from iteration 28 on, and whatever the router leaves is counted by sign-off.
+
 Floorplan
 ---------
 
@@ -794,7 +796,7 @@ write-back          426.8 to 439.0, 114.3 to 130.3              ``u_wb_slice``  
 
 T_N and T_S are left to the timing-driven placer. Moving their groups into their boxes as well left their logic spread between the boxes and the west column, and the placed WNS fell from -161 ps to -744 ps. The global placer cannot take the boxes as regions (it reads their free area as negative), so no box is a placement region in the database. Left alone, the placer drew T_N's and T_S's logic into the corridor and the east row channels, towards the links, and after the tree the corridor held cells on 73 to 78% of its area while T_N held 23% and T_S 3%. During global placement the corridor and the east column's row channels are therefore partial blockages that take cells on at most 35% of their area (``flow/shrimp_upe/place_limits.tcl``). They are removed before the slices move in, because the legalizer takes every blockage as full. At 35% the corridor ends at 50 to 54% after the tree, T_N at 35% and T_S at 25%, with setup and hold met after the tree's repair. At 20% the repair after the tree stopped at -187 ps (project record "Top placement, buffering and clock trunk", runs q1 to q3).
 
-Long top nets are buffered at placement, and no repair follows the global route. The wire estimate of the top (``flow/hooks/set_rc.tcl``) takes the layer mix that the global route gives nets of over 100 um (M2, M4 and M6 across, M3, M5 and M7 up) and its guides' length, 1.24 times the pins' half perimeter. A second repair puts a repeater at least every 120 um of estimated wire, with 20% margins on slew and capacitance, because the router takes top nets around the partitions. The partitions' timing views give their inputs no slew limit, so the flow holds the whole design, partition pins included, to the cells' 320 ps, and timing repair after the clock tree keeps the repeaters of placement. That repair works to 40 ps of setup slack, because the worst path of run q3 lost 63 ps between the global route's estimate and sign-off's extraction of the detailed route.
+Long top nets are buffered at placement, and no repair follows the global route. The wire estimate of the top (``flow/hooks/set_rc.tcl``) takes the layer mix that the global route gives nets of over 100 um (M2, M4 and M6 across, M3, M5 and M7 up) and its guides' length, 1.24 times the pins' half perimeter. A second repair puts a repeater at least every 120 um of estimated wire, with 20% margins on slew and capacitance, because the router takes top nets around the partitions. The partitions' timing views give their inputs no slew limit, so the flow holds the whole design, partition pins included, to the cells' 320 ps, and timing repair after the clock tree keeps the repeaters of placement. Before it, a setup repair works to 40 ps of slack, because the worst path of run q3 lost 63 ps between the global route's estimate and sign-off's extraction of the detailed route. The hold repair that follows keeps the flow's setup margin of 0.
 
 The global router counts the M8 straps above its top layer as blockages of M7, which left M7 under the top's M8 grid without capacity (675,922 M7 resources against 1,618,602 with M8 in the range, project record "Top placement, buffering and clock trunk"). The flow therefore gives the global router the range M2 to M8 with no capacity on M8, so no signal is routed there, and sets the range back to M2 to M7 before the detailed router. With M7 counted in full, the global route of the changed RTL still overflowed horizontally in the row channels. Three changes let it end without overflow (project record "Top placement, buffering and clock trunk", runs o1 to o2n). The top routes across the partitions in their free M6 tracks (Floorplan). The row slices of carriers 2 and 3 stand in different channels, because their links together overflowed the south channel east of the slices, where the placer also puts the register port's link registers. The top's clock nets are routed with the default rule, because with the tree's non-default rules the global router restarts its iterations once for each congested clock net. Keeping T_N and T_S in their boxes, or the register port's link registers in T_S, crowded T_S and the corridor (runs p2 and o3), so those registers are left to the placer.
 

@@ -84,6 +84,10 @@ export ECO_REPEATER_CELL ?= BUFx12f_ASAP7_75t_SL
 # setup by Vt swap on the routed level; the share stays under the Vt-mix target of 28%
 export ECO_SETUP_MARGIN ?= 5
 export ECO_SLVT_SHARE ?= 0.27
+# The partition's ECO routes end in 7 iterations. The top's of run q3 stood at
+# 46 violations from iteration 28 to 44, at up to 15 minutes an iteration, so
+# the ECO's router stops at iteration 40 and what it leaves stands in sign-off.
+export ECO_ROUTE_END_ITERATION ?= 40
 
 # the stock metrics reports take minutes a stage at this size
 export SKIP_REPORT_METRICS ?= 1

@@ -490,7 +490,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 for { set attempt 1 } { 1 } { incr attempt } {
   set failed [catch {
     tee -variable route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-      -verbose 1 {*}$route_args]
+      -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 {*}$route_args]
   } message]
   if { !$failed } {
     break

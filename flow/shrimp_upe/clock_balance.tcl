@@ -60,7 +60,11 @@ puts "clock_balance: $count delay buffers taken out of [llength $chains] chains"
 source [file join [file dirname [info script]] port_clock_balance.tcl]
 
 # In run q3 the worst path went from -3 ps after global route to -66 ps at
-# sign-off, after detailed routing and extraction, so the repair after the
-# tree works to 40 ps of setup slack.
-set ::env(SETUP_SLACK_MARGIN) 40
+# sign-off, after detailed routing and extraction, so setup is repaired to
+# 40 ps of slack first, and the stock repair that follows keeps the flow's
+# margin of 0 for its hold repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal -verbose
 source [file join [file dirname [info script]] .. hooks post_cts.tcl]

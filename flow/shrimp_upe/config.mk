@@ -47,7 +47,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/shrimp_upe/clock_trunk.tcl
 export SKIP_BUFFER_REMOVAL = 1
 export POST_CTS_TCL = $(FLOW_DIR)/shrimp_upe/clock_balance.tcl
 
-# the partitions' M6 supply shapes become routing obstructions
+# the partitions' M6 supply shapes become routing obstructions, before the
+# global router's own settings (flow/hooks/fastroute.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/shrimp_upe/strap_obstructions.tcl
 
 # routing; with the repeaters of placement the global route at 0.15 kept 150

@@ -47,3 +47,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "strap_obstructions: $count M6 supply shapes of the partitions obstructed"
+
+source [file join [file dirname [info script]] .. hooks fastroute.tcl]

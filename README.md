@@ -138,7 +138,8 @@ figure and attempts):
   the withdrawn-macro check and the clock-tree report pass; flat timing fails (-86.5 ps setup and
   -26.8 ps hold at SS). The floorplan check passes every item but the flat starting utilization,
   54.6% on the changed RTL's synthesis against the 53% at which the outline was fixed at freeze.
-  The top's scan shift simulation was not finished on it.
+  The top's scan shift simulation through all 36 chains passes on it (2,038 pattern bits,
+  33 minutes in Icarus).
 - A `make signoff` in a fresh clone of 41760fb rebuilt the partition to the same final netlist
   and Liberty views as the signed-off one, and was stopped while the top's global route was still
   iterating after 85 minutes (`runs/clean_signoff.rst`).
