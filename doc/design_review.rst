@@ -249,13 +249,21 @@ Weaknesses found since the reviews, and not fixed:
 
 - The top's detailed router reported a top wire on a partition's VDD strap on M6 at iteration 15
   of run q3 and not after iteration 20, though the wire stayed there and sign-off finds the
-  short. Nothing in the flow yet keeps top wires off the partitions' supply straps except the
-  router's own pin check.
+  short. The top's database now has a routing obstruction over each M6 supply shape of the
+  partitions (``strap_obstructions.tcl``), which the router keeps off whatever its pin check does;
+  the cause in the router is not known.
 - The top's ECO pass can stop in its detailed route on a pin without an access point (DRT-1231)
   late in its iterations, after about 50 minutes, on nets that kept their wires. It removes
   those nets' wires and routes again, which costs a whole detailed route of the ECO each time.
   ``pin_access`` beforehand finds an access point for every pin, so the pins cannot be found in
-  advance.
+  advance. Both stops of run q3 were on registers beside new hold cells, so the ECO now routes
+  again the signal nets of every cell that abuts a new or moved cell in its row. Whether that
+  removes the stops is shown only by an ECO that runs through.
+- The ECO's detailed route ends at iteration 40, so a top ECO whose router does not converge ends
+  with violations that sign-off counts, instead of running its default 64 iterations.
+- The port registers are brought to the mean clock arrival by delay buffers at their clock pins,
+  measured on placement parasitics after the tree. Routing moves them again, and nothing corrects
+  that afterwards.
 
 Weaknesses of earlier lists that the changes after the first routed pass address, each still to
 be confirmed by the runs that the pending list names: the clock-gate enables from ports (all

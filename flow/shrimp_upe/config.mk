@@ -47,6 +47,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/shrimp_upe/clock_trunk.tcl
 export SKIP_BUFFER_REMOVAL = 1
 export POST_CTS_TCL = $(FLOW_DIR)/shrimp_upe/clock_balance.tcl
 
+# The detailed router's late iterations go to the few markers against K's
+# routing obstruction and do not clear them: run q3 kept 3 from iteration 32
+# to 64, and run q4 8 from iteration 41, where three iterations took 45
+# minutes. The detailed route therefore ends at iteration 25, and what it
+# leaves is counted by sign-off.
+export DETAILED_ROUTE_END_ITERATION = 25
+
 # the partitions' M6 supply shapes become routing obstructions, before the
 # global router's own settings (flow/hooks/fastroute.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/shrimp_upe/strap_obstructions.tcl

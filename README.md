@@ -56,7 +56,7 @@ derated by 10%, so it is an estimate.
 | power | (not a target) | partition 30.95 mW; top 14.96 mW in sign-off's power figure, which counts the partitions and the reorder RAM only as far as their Liberty views state power (q3 before its ECO pass) | h; q3 |
 | RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top of q3 | h; q3 |
 | withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`, on run q3 before its ECO pass) | h; q3 |
-| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains on q3 had not finished at the end of this session; the floorplan check finds the top's four chains balanced and every scan flop chained | h; q3 |
+| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on q3 before its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q3 |
 | mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value | h, partition sign-off |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches | h, partition sign-off |
 
