@@ -37,6 +37,7 @@ set sinks [$root getITerms]
 set step [expr {round(40.0 * $units)}]
 set driven $root
 set index 0
+set trunk {}
 for {set y [expr {$pin_y + $step / 2}]} {1} {incr y $step} {
   set last [expr {$y + $step >= $centre_y}]
   if {$last} {
@@ -49,7 +50,7 @@ for {set y [expr {$pin_y + $step / 2}]} {1} {incr y $step} {
   set driven [odb::dbNet_create $block clk_trunk_net_$index]
   $driven setSigType CLOCK
   [$buffer findITerm Y] connect $driven
-  $buffer setDoNotTouch 1
+  lappend trunk $buffer
   incr index
   if {$last} {
     break
@@ -60,8 +61,13 @@ foreach iterm $sinks {
   $iterm connect $driven
 }
 
-# supply pins of the new buffers
+# Supply pins of the new buffers. global_connect leaves a dont-touch
+# instance alone without a message, so the buffers are protected only after
+# it (run q4's trunk buffers had no supply).
 global_connect
+foreach buffer $trunk {
+  $buffer setDoNotTouch 1
+}
 puts "clock_trunk: $index buffers from the clk pin to\
   ([format %.1f [expr {$centre_x / double($units)}]], [format %.1f [expr {$centre_y / double($units)}]]) um,\
   [llength $sinks] sinks on [$driven getName]"

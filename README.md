@@ -13,16 +13,18 @@ the reorder buffer (`fakeregfile_128x64`) and the register port. The memory rele
 
 The design is **not signed off as a whole**. The partition `upe_carrier` is: its whole sign-off
 run on the changed RTL says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c). The
-top `shrimp_upe` now routes on the changed RTL (run q3, the committed flow of b4ccfb4 on 14
-threads, `runs/top_place.rst`): its global route ends without overflow in 13 minutes and its
-detailed route with three markers in 95 minutes, after the placer was kept from filling the
-corridor beside the keep-out and the partitions were put on the top's M6 tracks. Its sign-off before
-the ECO pass misses setup by 65.6 ps and hold by 23.4 ps, with 85 slew pins, 82 ps of port skew,
-one short of a top wire on a partition's supply strap and unconnected supply pins of the clock
-trunk. Its DRC group passes on the routed GDS, and 20 of sign-off's groups pass in all. The
-top's ECO pass stopped twice in its detailed route and did not finish in this session. The misses
-stand in `signoff/pending` with their figures, causes and attempts. The routed top of
-run q3 is `runs/images/shrimp_upe_routed.png`.
+top `shrimp_upe` routes on the changed RTL. Run q3 (the committed flow of b4ccfb4 on 14 threads,
+`runs/top_place.rst`) was signed off before its ECO pass and missed setup by 65.6 ps and hold by
+23.4 ps, with 85 slew pins, 82 ps of port skew, 133 ps of clock slew at the write-back slice, one
+short of a top wire on a partition's supply strap and unconnected supply pins of the clock trunk;
+its DRC group and 19 other groups passed. Run q4 takes those misses at their causes: the
+registers on port paths are brought to the mean clock arrival after the tree, the write-back
+slice has a box of its own, the partitions' M6 supply straps are routing obstructions, and the
+ECO routes the neighbours of its new cells again and ends at iteration 40. Its detailed route
+ends at iteration 25, because the router's late iterations spent hours on markers against the
+keep-out's routing obstruction that they never cleared. The top's ECO pass has not run through
+yet. The misses stand in `signoff/pending` with their figures, causes and attempts. The routed
+top of run q3 is `runs/images/shrimp_upe_routed.png`.
 
 ## Targets and measured results
 
