@@ -356,7 +356,7 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- The top of the changed RTL is routed (run q3, global route without overflow, detailed route to three markers) but not signed off, and its ECO pass has not finished. Before that pass it misses setup by 65.6 ps and hold by 23.4 ps at SS, port skew is 82 ps against 45.5 ps, and a top wire shorts to a partition's VDD strap on M6. The top's views are therefore not released.
+- The top of the changed RTL is routed (runs q3 and q4) but not signed off, and no ECO pass of it has finished. Run q4, before any ECO pass, misses setup by 40.6 ps and hold by 18.8 ps at SS and 17.0 ps at FF, has 162 pins over the slew limit, and a top wire shorts to a partition's VDD strap on M6; its port skew (27.7 ps against 45.5 ps) passes. Top wires also come within spacing of the keep-out's routing obstruction at its west edge, which the monitor's own layout must allow for until this is fixed. The top's views are therefore not released.
 - The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
 - The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.

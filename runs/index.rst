@@ -58,6 +58,8 @@ o2p, top                   top     global route     n/a        n/a           n/a
 q1, top                    top     tree             -187 (3)   -0.80 (3)     +10 (3)   n/a    not run       20% place limits, stopped
 q2, top                    top     tree             -12.0 (3)  -0.02 (3)     +10 (3)   n/a    not run       35% place limits
 q3, top                    top     sign-off (15)    -65.6      -0.65         -23 (SS)  3      0 edges       q2 and M6 grid origins
+q4, top (first route)      top     detailed route   -10 (GR)   -0.02 (GR)    n/a       8      0 edges       port clock balance, wb box, strap obstructions; stopped at iteration 44
+q4, top                    top     sign-off (16)    -40.6      -0.24         -19 (SS)  12     0 edges       as above, route ended at iteration 25
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -76,5 +78,6 @@ iteration 5. (11) horizontal, iteration 10; these runs read the routed partition
 obstruction leaves the channels 8 um wide where the earlier views left 10 um. (12) horizontal,
 iteration 15. (13) horizontal, iteration 25. (14) the detailed route stopped at 19,190 violations
 after iteration 6, not converging. (15) before its ECO pass; DRC is the router's count, and
-sign-off also found one M6 short to a partition's VDD strap.
+sign-off also found one M6 short to a partition's VDD strap. (16) before any ECO pass, sign-off's
+clocks, slack, electrical, routing, LVS, grid and drop groups only.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

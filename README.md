@@ -24,7 +24,7 @@ ECO routes the neighbours of its new cells again and ends at iteration 40. Its d
 ends at iteration 25, because the router's late iterations spent hours on markers against the
 keep-out's routing obstruction that they never cleared. The top's ECO pass has not run through
 yet. The misses stand in `signoff/pending` with their figures, causes and attempts. The routed
-top of run q3 is `runs/images/shrimp_upe_routed.png`.
+top of run q4 is `runs/images/shrimp_upe_routed.png`.
 
 ## Targets and measured results
 
@@ -34,26 +34,26 @@ whole run in `build/signoff/upe_carrier` and recorded in `runs/signoff.csv` by
 `signoff run --record` (`runs/partition_closure.rst`). "routed" is the routed pass of both levels
 on the frozen RTL (`runs/routed_pass.rst`). "q3" is the top on the changed RTL, routed by the
 committed flow of b4ccfb4 on 14 threads and signed off before its ECO pass in a scratch clone
-(`runs/top_place.rst`); "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
+(`runs/top_place.rst`); "q4" is the next top run (commits 6e91e4e to a5381d3), its detailed route ended at iteration 25, judged before any ECO pass by sign-off's clocks, slack, electrical, routing, LVS, grid and drop groups in a scratch clone of 20c59fa; "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
 derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, before its ECO pass: setup -65.6 ps at SS (44 endpoints), hold -23.4 ps at SS and -16.4 ps at FF; flat timing of both levels -86.5 ps setup and -26.8 ps hold | h; q3 |
-| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-23.4 ps at SS) before the ECO pass | h; q3 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, before any ECO pass: setup -40.6 ps at SS (13 endpoints), hold -18.8 ps at SS and -17.0 ps at FF; flat timing of both levels -40.6 ps setup and -22.0 ps hold (q3: -65.6 and -23.4 ps) | h; q4 |
+| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-18.8 ps at SS) before any ECO pass | h; q4 |
 | register port clock | 200 MHz asynchronous | its paths meet in t4 after the tree (placement parasitics) | t4 |
 | uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; sdc, constrained and exceptions pass on the partition; partition port skew 27.0 ps | h |
 | throughput | 2000 REs per 1000 cycles a partition | 2000 | h, partition sign-off (bench) |
 | pilot to write-back latency | at most 9 cycles | 9; over the workload run 31,493 beats in 7 cycles, 1,489 in 8 and 210 in 9, the same on the RTL and on the partition's synthesized and final netlists (`make latency-table`) | h, partition sign-off (bench, gatesim) |
 | register-port rate for load-state rewrites | 16,384 context writes a 0.5 ms slot | a posted write measured at 25.1 ns by the bench, about 20,000 a slot | h, partition sign-off (bench) |
-| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 3.87% of 38,634 cells, flat 13.75% of 271,026 (`make check-vt-share`) | h; q3 |
+| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 4.34% of 37,682 cells, flat 13.85% of 270,074 (`make check-vt-share`) | h; q4 |
 | outline | 2:1 at 53% starting utilization | 489.24 x 244.62 um, 53.0% flat (fixed at freeze); partition 202.752 x 54.576 um | freeze; h |
 | keep-out | about 6% of the outline, east edge | 6.03%, centred on the east edge, blocked on M1 to M7 | routed |
 | channels between partitions | at most 10 um | 7.97 to 9.79 um between the partitions' outlines (8.016 um between rows since the M6 grid origins); the top also routes across the partitions in their free M6 tracks | routed; q3 |
 | pin edges | pilot west; results, gains north; register port south | 0 pins off their edge | routed |
 | layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6 (routing check passes); the top's routed wires on M2 to M7 | h; q3 |
-| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top grid 1.42% on VDD and 1.52% on VSS on the routed pass's database rebuilt with it (`runs/top_grid.rst`); on the routed top of q3 sign-off's drop analysis did not run, because the clock trunk buffers' supply pins were on no net | h; grid; q3 |
-| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`, before the ECO pass) skew 436.9 ps over all of its registers and insertion up to 790.6 ps at SS, and sign-off's port skew 82.3 ps against 45.5 ps | h; q3 |
+| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top grid 1.42% on VDD and 1.52% on VSS on the routed pass's database rebuilt with it (`runs/top_grid.rst`); on the routed tops of q3 and q4 sign-off's drop analysis did not run, because the clock trunk buffers' supply pins were on no net (fixed in a5381d3, not rerun) | h; grid; q4 |
+| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`, before any ECO pass) skew 446.1 ps over all of its registers and insertion up to 819.9 ps at SS; sign-off's port skew 27.7 ps at SS against 45.5 ps (q3: 82.3 ps), clock slew 103.7 ps at TT at three pins against 60 ps | h; q4 |
 | size | about 27,000 cells a partition, 16,000 at the top | 27,465 a partition and 23,885 at the top (with the link slices and the write-back slice) at synthesis | h; t6 |
 | power | (not a target) | partition 30.95 mW; top 14.96 mW in sign-off's power figure, which counts the partitions and the reorder RAM only as far as their Liberty views state power (q3 before its ECO pass) | h; q3 |
 | RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top of q3 | h; q3 |
@@ -134,14 +134,21 @@ figure and attempts):
   markers. Its first sign-off is recorded in `runs/top_place.rst`. The top's ECO pass, which adds
   hold cells, SLVT swaps and slew buffers and keeps every untouched wire, stopped twice in its
   detailed route on pins without access points (DRT-1231); it now removes the wires of the nets
-  that the router names and routes again, and its third attempt was still running at the end of
-  this session.
-- The own checks on run q3 before its ECO pass: the SLVT share (3.87% at the top, 13.75% flat),
-  the withdrawn-macro check and the clock-tree report pass; flat timing fails (-86.5 ps setup and
-  -26.8 ps hold at SS). The floorplan check passes every item but the flat starting utilization,
+  that the router names, and of the neighbours of its new cells, and its route ends at iteration 40.
+- Run q4 takes run q3's misses at their causes (6e91e4e to a5381d3): port registers brought to
+  the mean clock arrival after the tree, the write-back slice in a box of its own, routing
+  obstructions over the partitions' M6 supply straps, and a setup repair to 40 ps before the stock
+  repair. Before any ECO pass, sign-off's port skew passes (27.7 ps at SS, from 82.3 ps), setup is
+  -40.6 ps (from -65.6 ps) and the write-back slice's clock slew is within the limit. The short on
+  a partition's VDD strap is back at the same place despite the obstruction, 12 router markers
+  stand at the keep-out's edge, 162 pins miss the slew limit and the trunk buffers' supplies were
+  still unconnected (fixed in a5381d3). Its ECO pass has not run (`runs/top_place.rst`).
+- The own checks on run q4 before any ECO pass: the SLVT share (4.34% at the top, 13.85% flat),
+  the withdrawn-macro check and the clock-tree report pass; flat timing fails (-40.6 ps setup and
+  -22.0 ps hold at SS; run q3 -86.5 and -26.8 ps). The floorplan check passes every item but the flat starting utilization,
   54.6% on the changed RTL's synthesis against the 53% at which the outline was fixed at freeze.
-  The top's scan shift simulation through all 36 chains passes on it (2,038 pattern bits,
-  33 minutes in Icarus).
+  The top's scan shift simulation through all 36 chains passes on run q3 (2,038 pattern bits,
+  33 minutes in Icarus) and was not run on run q4.
 - A `make signoff` in a fresh clone of 41760fb rebuilt the partition to the same final netlist
   and Liberty views as the signed-off one, and was stopped while the top's global route was still
   iterating after 85 minutes (`runs/clean_signoff.rst`).
