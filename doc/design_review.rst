@@ -250,8 +250,11 @@ Weaknesses found since the reviews, and not fixed:
 - The top's detailed router reported a top wire on a partition's VDD strap on M6 at iteration 15
   of run q3 and not after iteration 20, though the wire stayed there and sign-off finds the
   short. The top's database now has a routing obstruction over each M6 supply shape of the
-  partitions (``strap_obstructions.tcl``), which the router keeps off whatever its pin check does;
-  the cause in the router is not known.
+  partitions (``strap_obstructions.tcl``), but in run q4 the router put a wire and its V6 via at
+  the same place again, inside both the strap and the obstruction, without a marker after
+  iteration 20. The cause in the router is not known, and nothing in the flow removes the short.
+- The top's detailed route ends at iteration 25 with 12 markers at the keep-out's west edge and
+  north-west corner, which its later iterations never cleared.
 - The top's ECO pass can stop in its detailed route on a pin without an access point (DRT-1231)
   late in its iterations, after about 50 minutes, on nets that kept their wires. It removes
   those nets' wires and routes again, which costs a whole detailed route of the ECO each time.
