@@ -55,6 +55,21 @@ proc iterm_centre { iterms } {
   return [list [expr { $xs / [llength $iterms] }] [expr { $ys / [llength $iterms] }]]
 }
 
+# the instance of a list nearest to a place, by its origin
+proc nearest_inst { insts x y } {
+  set nearest ""
+  set best ""
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr { abs($x - $inst_x) + abs($y - $inst_y) }]
+    if { $best eq "" || $distance < $best } {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  return $nearest
+}
+
 # RAM clock pins hang on the register tree's nearest leaf (hooks/post_cts.tcl).
 # Where that leaf also clocks registers, the RAMs' pins and the registers that
 # lie nearer to them than to the leaf buffer move to a copy of the leaf buffer,
@@ -121,6 +136,62 @@ foreach inst [$block getInsts] {
 }
 # the copies' nets have no parasitics until the extraction at the end, which
 # the second Vt swap and the closing report read
+
+# A register on a net of the tree that also drives buffers takes the wire's
+# slew at its far end: in run q4 u_arbiter.fired_before[6] hung on a branch net
+# that spans 100 um to the inputs of nine leaf buffers, 103.7 ps at TT against
+# the 60 ps clock slew limit. Such a register moves to the nearest leaf buffer
+# of the tree on that net whose output drives registers only. The buffers that
+# port_clock_balance.tcl adds are not leaves of the tree and are left alone.
+if { [env_var_equals ECO_REHANG_BRANCH_REGISTERS 1] } {
+  set rehung 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set registers {}
+    set leaves {}
+    foreach sink [$net getITerms] {
+      if { [$sink isOutputSignal] } {
+        continue
+      }
+      set inst [$sink getInst]
+      set master [$inst getMaster]
+      if { [$master isSequential] && [[$sink getMTerm] getName] eq "CLK"
+           && ![string match fake* [$master getName]] && ![string match ICG* [$master getName]] } {
+        lappend registers $sink
+      } elseif { [string match clkbuf_leaf_* [$inst getName]] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output eq "NULL" } {
+          continue
+        }
+        set leaf 1
+        foreach load [$output getITerms] {
+          if { ![$load isOutputSignal] && ![[[$load getInst] getMaster] isSequential] } {
+            set leaf 0
+          }
+        }
+        if { $leaf } {
+          lappend leaves $inst
+        }
+      }
+    }
+    if { [llength $registers] == 0 || [llength $leaves] == 0 } {
+      continue
+    }
+    foreach sink $registers {
+      lassign [$sink getAvgXY] found x y
+      set leaf_net [[[nearest_inst $leaves $x $y] findITerm Y] getNet]
+      $sink disconnect
+      $sink connect $leaf_net
+      dict set touched [$net getName] 1
+      dict set touched [$leaf_net getName] 1
+      puts "eco: [[$sink getInst] getName] moved from [$net getName] to [$leaf_net getName]"
+      incr rehung
+    }
+  }
+  puts "eco: $rehung registers moved from branch nets of the tree to leaf buffers"
+}
 
 # Input buffers that placement left far from their pins make the port's
 # weak driver charge the long wire (ctx_ready: 22 fF and 87 ps at the pin in
@@ -216,19 +287,13 @@ foreach {pattern move_x move_y} $moves {
     if { ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$driver getName] -> tree] } {
       error "eco: [$inst getName] hangs on [$old_net getName], not on a leaf of the clock tree"
     }
-    set leaf ""
-    set best ""
+    set leaves {}
     foreach other [$block getInsts] {
-      if { ![string match clkbuf_leaf_*_$tree [$other getName]] } {
-        continue
-      }
-      lassign [$other getLocation] x y
-      set distance [expr { abs($x - $to_x) + abs($y - $to_y) }]
-      if { $best eq "" || $distance < $best } {
-        set best $distance
-        set leaf $other
+      if { [string match clkbuf_leaf_*_$tree [$other getName]] } {
+        lappend leaves $other
       }
     }
+    set leaf [nearest_inst $leaves $to_x $to_y]
     set new_net [[$leaf findITerm Y] getNet]
     $clock disconnect
     $clock connect $new_net
@@ -427,44 +492,114 @@ check_placement
 # q3, each time on the scan enable of a register beside a new hold cell). The
 # signal nets of the cells that abut a new or moved cell in its row are routed
 # again as well.
-set bin_size [expr { round(2.0 * [[$block getTech] getDbUnitsPerMicron]) }]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for { set bin [expr { [$box xMin] / $bin_size }] } { $bin <= [$box xMax] / $bin_size } { incr bin } {
-    dict lappend bins "[$box yMin],$bin" $inst
+if { [env_var_equals ECO_REROUTE_NEIGHBOURS 1] } {
+  set bin_size [expr { round(2.0 * [[$block getTech] getDbUnitsPerMicron]) }]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for { set bin [expr { [$box xMin] / $bin_size }] } { $bin <= [$box xMax] / $bin_size } { incr bin } {
+      dict lappend bins "[$box yMin],$bin" $inst
+    }
   }
-}
-set neighbours [dict create]
-set gap [expr { round(0.1 * [[$block getTech] getDbUnitsPerMicron]) }]
-foreach inst [concat $added [lmap name [dict keys $moved_buffers] { $block findInst $name }]] {
-  if { $inst eq "NULL" } {
-    continue
-  }
-  set box [$inst getBBox]
-  for { set bin [expr { ([$box xMin] - $gap) / $bin_size }] } { $bin <= ([$box xMax] + $gap) / $bin_size } { incr bin } {
-    if { ![dict exists $bins "[$box yMin],$bin"] } {
+  set neighbours [dict create]
+  set gap [expr { round(0.1 * [[$block getTech] getDbUnitsPerMicron]) }]
+  foreach inst [concat $added [lmap name [dict keys $moved_buffers] { $block findInst $name }]] {
+    if { $inst eq "NULL" } {
       continue
     }
-    foreach other [dict get $bins "[$box yMin],$bin"] {
-      set other_box [$other getBBox]
-      if { $other ne $inst && [$other_box xMax] >= [$box xMin] - $gap && [$other_box xMin] <= [$box xMax] + $gap } {
-        dict set neighbours [$other getName] $other
+    set box [$inst getBBox]
+    for { set bin [expr { ([$box xMin] - $gap) / $bin_size }] } { $bin <= ([$box xMax] + $gap) / $bin_size } { incr bin } {
+      if { ![dict exists $bins "[$box yMin],$bin"] } {
+        continue
+      }
+      foreach other [dict get $bins "[$box yMin],$bin"] {
+        set other_box [$other getBBox]
+        if { $other ne $inst && [$other_box xMax] >= [$box xMin] - $gap && [$other_box xMin] <= [$box xMax] + $gap } {
+          dict set neighbours [$other getName] $other
+        }
       }
     }
   }
+  set before_count [dict size $touched]
+  dict for {name other} $neighbours {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  puts "eco: [dict size $neighbours] neighbours of new or moved cells add\
+    [expr { [dict size $touched] - $before_count }] nets to route again"
 }
-set before_count [dict size $touched]
-dict for {name other} $neighbours {
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+
+# Signal wires on a routing obstruction are routed again. The detailed router
+# of run q4 left a top wire on a partition's VDD strap, inside the strap's
+# obstruction, without reporting it, and the obstructions that the ECO's own
+# sourcing of PRE_GLOBAL_ROUTE_TCL adds can cover wires of the routed run.
+if { [env_var_equals ECO_REROUTE_OBSTRUCTED 1] } {
+  set bin_size [expr { round(1.0 * [[$block getTech] getDbUnitsPerMicron]) }]
+  set obstructed [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    for { set bin [expr { [$box yMin] / $bin_size }] } { $bin <= [$box yMax] / $bin_size } { incr bin } {
+      dict lappend obstructed "$layer,$bin" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set before_count [dict size $touched]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"
+         || [dict exists $touched [$net getName]] } {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set hit 0
+    while { !$hit && [$paths getNextPath $path] } {
+      while { !$hit && [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+          for { set bin [expr { [$shape yMin] / $bin_size }] } { $bin <= [$shape yMax] / $bin_size } { incr bin } {
+            if { ![dict exists $obstructed "$layer,$bin"] } {
+              continue
+            }
+            foreach box [dict get $obstructed "$layer,$bin"] {
+              lassign $box x0 y0 x1 y1
+              if { [$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0 } {
+                set hit 1
+                puts "eco: [$net getName] has a wire on an obstruction of $layer at\
+                  ([ord::dbu_to_microns [$shape xMin]], [ord::dbu_to_microns [$shape yMin]]) um"
+                break
+              }
+            }
+            if { $hit } {
+              break
+            }
+          }
+          if { $hit } {
+            break
+          }
+        }
+      }
+    }
+    if { $hit } {
       dict set touched [$net getName] 1
     }
   }
+  puts "eco: [expr { [dict size $touched] - $before_count }] nets with wires on obstructions to route again"
 }
-puts "eco: [dict size $neighbours] neighbours of new or moved cells add\
-  [expr { [dict size $touched] - $before_count }] nets to route again"
 
 # new guides and wires for the touched nets only; the router keeps every
 # other net's wires through its first passes
@@ -513,7 +648,20 @@ for { set attempt 1 } { 1 } { incr attempt } {
 }
 
 filler_placement $::env(FILL_CELLS)
+
+# global_connect passes over dont-touch instances (ODB-0383), which left the
+# clock trunk buffers of run q4 without supply, so the mark is lifted around it
+set protected {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend protected $inst
+  }
+}
 global_connect
+foreach inst $protected {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 # extraction rewrites the wires, so the database is written first

@@ -53,10 +53,18 @@ export POST_CTS_TCL = $(FLOW_DIR)/shrimp_upe/clock_balance.tcl
 # minutes. The detailed route therefore ends at iteration 25, and what it
 # leaves is counted by sign-off.
 export DETAILED_ROUTE_END_ITERATION = 25
+export ECO_ROUTE_END_ITERATION = 25
 
-# the partitions' M6 supply shapes become routing obstructions, before the
-# global router's own settings (flow/hooks/fastroute.tcl)
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/shrimp_upe/strap_obstructions.tcl
+# the top's ECO pass (flow/eco.tcl) routes again the nets of the cells beside
+# new ones and every signal net with a wire on a routing obstruction, and
+# moves registers on branch nets of the tree to leaf buffers
+export ECO_REROUTE_NEIGHBOURS = 1
+export ECO_REROUTE_OBSTRUCTED = 1
+export ECO_REHANG_BRANCH_REGISTERS = 1
+
+# the partitions' M6 supply shapes and a guard along K's edges become routing
+# obstructions, before the global router's own settings (flow/hooks/fastroute.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/shrimp_upe/route_obstructions.tcl
 
 # routing; with the repeaters of placement the global route at 0.15 kept 150
 # overflows in the middle row channel at x = 300 to 330 um after 30 iterations, and
