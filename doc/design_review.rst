@@ -247,23 +247,23 @@ Weaknesses found since the reviews, and not fixed:
   run of the same user. The retiming showed the case (user A, one beat of B, then A at full rate),
   the forwarding path was kept, and the specification's argument was corrected.
 
-- The top's detailed router reported a top wire on a partition's VDD strap on M6 at iteration 15
-  of run q3 and not after iteration 20, though the wire stayed there and sign-off finds the
-  short. The top's database now has a routing obstruction over each M6 supply shape of the
-  partitions (``strap_obstructions.tcl``), but in run q4 the router put a wire and its V6 via at
-  the same place again, inside both the strap and the obstruction, without a marker after
-  iteration 20. The cause in the router is not known, and nothing in the flow removes the short.
-- The top's detailed route ends at iteration 25 with 12 markers at the keep-out's west edge and
-  north-west corner, which its later iterations never cleared.
-- The top's ECO pass can stop in its detailed route on a pin without an access point (DRT-1231)
-  late in its iterations, after about 50 minutes, on nets that kept their wires. It removes
-  those nets' wires and routes again, which costs a whole detailed route of the ECO each time.
-  ``pin_access`` beforehand finds an access point for every pin, so the pins cannot be found in
-  advance. Both stops of run q3 were on registers beside new hold cells, so the ECO now routes
-  again the signal nets of every cell that abuts a new or moved cell in its row. Whether that
-  removes the stops is shown only by an ECO that runs through.
-- The ECO's detailed route ends at iteration 40, so a top ECO whose router does not converge ends
-  with violations that sign-off counts, instead of running its default 64 iterations.
+- The top's detailed router puts a top wire on a partition's VDD strap on M6 at the same place in
+  runs q3, q4 and q5, inside the view's pin and obstruction and the top's own obstruction over the
+  strap, and reports no marker for it. The cause in the router is not known. The top's ECO pass
+  routes again every signal net with a wire on an obstruction and finds this net, but no ECO pass
+  of the top has ended yet, so the fix is not shown.
+- The top's detailed route ends at iteration 25. In run q5 its 13 markers all lie at the
+  keep-out's north-west corner, where the tree stage packed the cells to about 84% of the free
+  area. Run q6 limits the placement density there; whether its route clears the corner is not
+  known yet.
+- The keep-out's routing blockage reaches 0.2 um further across each layer's tracks. The guard
+  takes about five tracks on each side of K that the corner's nets used.
+- The top's ECO pass did not converge on run q4: its router stood at 470 violations after 13
+  iterations, at 15 minutes an iteration, and on run q5 its first iteration alone took 40 minutes
+  (14,645 violations). It adds hold cells on 500 to 700 pins into a routed design, and the cells
+  beside them lose their nets' wires as well (1,181 and 1,599 nets). The neighbour rule did not
+  prevent DRT-1231 on run q4 either (one stop, at a scan enable). The ECO's detailed route ends at
+  iteration 25 at the top.
 - The port registers are brought to the mean clock arrival by delay buffers at their clock pins,
   measured on placement parasitics after the tree. Routing moves them again, and nothing corrects
   that afterwards.

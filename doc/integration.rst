@@ -3,7 +3,7 @@ Shrimp-UPE integration notes
 
 Shrimp-UPE is delivered to chip integration as one hard block, ``shrimp_upe``, of 489.24 x 244.62 um on ASAP7. It contains eight placed copies of the hardened carrier partition ``upe_carrier``, with six ``fakeram_256x64`` macros in each, and one ``fakeregfile_128x64`` at the top. Its ports, streams and registers are defined in the Shrimp-UPE interface specification, and its function in the Shrimp-UPE specification.
 
-The block is not signed off as a whole. The partition ``upe_carrier`` is signed off on the changed RTL: its whole sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c, project record "Partition closure: accumulate loop and routed ECO"), and ``make`` publishes it under ``build/upe_carrier``. The top ``shrimp_upe`` has not been routed on the changed RTL (65-bit pilot beat, link slices, write-back slice, denser M8 and M9 grid), so no top views of that RTL exist, and ``make handoff HANDOFF_LEVELS=upe_carrier`` gathers the partition's views alone. Each miss stands in ``signoff/pending`` with its figure.
+The block is not signed off as a whole. The partition ``upe_carrier`` is signed off on the changed RTL: its whole sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c, project record "Partition closure: accumulate loop and routed ECO"), and ``make`` publishes it under ``build/upe_carrier``. The top ``shrimp_upe`` is routed on the changed RTL (65-bit pilot beat, link slices, write-back slice, denser M8 and M9 grid) but not signed off, so no top views of that RTL are released, and ``make handoff HANDOFF_LEVELS=upe_carrier`` gathers the partition's views alone. Each miss stands in ``signoff/pending`` with its figure.
 
 Top figures below that come from the routed pass on the frozen RTL (top of commit 2618a7d, project record "Routed pass of both levels") are marked *(routed pass)*. Where the changed RTL alters them, this document gives the design as the specification fixes it and marks the figure *(final run)*. Such a figure has not been measured.
 
@@ -356,7 +356,7 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- The top of the changed RTL is routed (runs q3 and q4) but not signed off, and no ECO pass of it has finished. Run q4, before any ECO pass, misses setup by 40.6 ps and hold by 18.8 ps at SS and 17.0 ps at FF, has 162 pins over the slew limit, and a top wire shorts to a partition's VDD strap on M6; its port skew (27.7 ps against 45.5 ps) passes. Top wires also come within spacing of the keep-out's routing obstruction at its west edge, which the monitor's own layout must allow for until this is fixed. The top's views are therefore not released.
+- The top of the changed RTL is routed (runs q3 to q5) but not signed off, and no ECO pass of it has finished. Run q5, before any ECO pass, misses setup by 25.7 ps at SS and hold by 30.7 ps at FF, has 160 pins over the slew limit at SS, one register with 102.4 ps of clock slew, a top wire shorted to a partition's VDD strap on M6, and 13 router markers and 2 DRC markers at the keep-out's north-west corner. Its port skew, power grid and static drop (1.43% and 1.54%) pass. The keep-out's routing blockage is widened by 0.2 um across each layer's tracks, and no top wire comes within spacing of it along its west edge. The top's views are therefore not released.
 - The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
 - The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.

@@ -711,7 +711,7 @@ Flops and clock buffers are LVT. SLVT is used for timing repair up to 28% of the
 
 The partition's routed ECO (``flow/eco.tcl`` and ``flow/eco_swap.tcl``, run twice, the second time on the first's extraction) closes its last setup misses by swapping the combinational gates of paths under a 5 ps margin at the slow corner to their SLVT twins, which have the same layout, once before its detailed route and once on its extraction, and keeps the level's SLVT share under 27%. It also moves each RAM clock pin that shares a register leaf, with the registers nearer to it than to the leaf buffer, to a copy of that leaf buffer driven by the same net, so that the leaf's load and wire stay within the 60 ps clock slew limit at TT.
 
-The same scripts serve the top. Only the touched nets lose their wires, and so do the signal nets of the cells that abut a new or moved cell in its row, because a kept wire can end on an access point that the new neighbour blocks, and the router then stops on that pin (DRT-1231, twice in run q3's ECO). The ECO's detailed route ends at iteration 40 (``ECO_ROUTE_END_ITERATION``). The partition's ECO routes end in 7, while the top's of run q3 stood at 46 violations from iteration 28 on, and whatever the router leaves is counted by sign-off.
+The same scripts serve the top. Only the touched nets lose their wires, and so do the signal nets of the cells that abut a new or moved cell in its row, because a kept wire can end on an access point that the new neighbour blocks, and the router then stops on that pin (DRT-1231, twice in run q3's ECO). The top's ECO also routes again every signal net with a wire on a routing obstruction (Floorplan), and it moves a register that hangs on a branch net of the tree to the nearest leaf buffer on that net, because the register then sees the slew at the far end of the branch's wire (``u_arbiter.fired_before[6]`` in run q4, 103.7 ps at TT). These three rules are set in the top's configuration only. ``global_connect`` passes over dont-touch instances, so the ECO lifts the mark around it, and the clock trunk buffers get their supply pins connected. The ECO's detailed route ends at iteration 40 (``ECO_ROUTE_END_ITERATION``), and at 25 at the top, as the top's own detailed route. The partition's ECO routes end in 7, while the top's of run q3 stood at 46 violations from iteration 28 on, and whatever the router leaves is counted by sign-off.
 
 Floorplan
 ---------
@@ -774,7 +774,7 @@ The first floorplan had 6 um channels and a keep-out as wide as the strip. Its g
 - The east-column partitions take their pilot buses from the west pins through the horizontal channels, about 220 um, with no register at the top. C5 and C6, beside K, route their readout links around it to T_N and T_S.
 - Horizontal top routes run in the channels and, on M6, across the partitions in the tracks that the partition's own wires leave free. Vertical top routes may cross the partitions on M7.
 
-The routed partition uses 27% of its M6 tracks by length, and 180 of its 852 M6 tracks carry no wire at all. Its view (``flow/abstract.tcl``) therefore obstructs M1 to M5 over the whole outline and M6 only where the partition has metal, and the top's router uses the rest. A view that obstructed M6 as well left the top's horizontal wires only the row channels, 8 um wide once the partition routes in the 1 um between its rows and its edge, and no global route of the top converged in them (project record "Top placement, buffering and clock trunk", runs t3 to t8). The global router merges all obstructions of a block on one layer into their bounding box, so the top's flow takes the partition as a cell while the global router runs (``GLOBAL_ROUTE_OPEN_MASTERS``, ``flow/hooks/fastroute.tcl``). The detailed router, the database and sign-off keep it a block with the view's obstructions. A top wire over a partition runs beside the partition's own M6 wires, and the coupling between them is in neither level's extraction. The partitions' M6 supply straps are pins of the view, and in run q3 the detailed router left a signal wire with its V6 via on a VDD strap, a short that it reported at its 15th iteration and no more after its 20th. Before the global route, every M6 supply shape of a partition therefore gets a routing obstruction of its own size in the top's database (``flow/shrimp_upe/strap_obstructions.tcl``).
+The routed partition uses 27% of its M6 tracks by length, and 180 of its 852 M6 tracks carry no wire at all. Its view (``flow/abstract.tcl``) therefore obstructs M1 to M5 over the whole outline and M6 only where the partition has metal, and the top's router uses the rest. A view that obstructed M6 as well left the top's horizontal wires only the row channels, 8 um wide once the partition routes in the 1 um between its rows and its edge, and no global route of the top converged in them (project record "Top placement, buffering and clock trunk", runs t3 to t8). The global router merges all obstructions of a block on one layer into their bounding box, so the top's flow takes the partition as a cell while the global router runs (``GLOBAL_ROUTE_OPEN_MASTERS``, ``flow/hooks/fastroute.tcl``). The detailed router, the database and sign-off keep it a block with the view's obstructions. A top wire over a partition runs beside the partition's own M6 wires, and the coupling between them is in neither level's extraction. The partitions' M6 supply straps are pins of the view, and in run q3 the detailed router left a signal wire with its V6 via on a VDD strap, a short that it reported at its 15th iteration and no more after its 20th. Before the global route, every M6 supply shape of a partition therefore gets a routing obstruction of its own size in the top's database (``flow/shrimp_upe/route_obstructions.tcl``). The router of run q4 still left one wire on a strap inside its obstruction without a marker, so the ECO pass also routes again every signal net that has a wire on an obstruction. The same script widens K's routing blockage by 0.2 um across each layer's tracks, west on the vertical layers and north and south on the horizontal ones. Run q4 ended with line ends of M2 and M4 at vias on the last vertical track beside K, 13 nm from the blockage, and the router did not move them. With the guard, the last free vertical track lies far enough from the horizontal layers' blockage for the line ends of its vias, and the same holds along K's north and south edges.
 
 Top placement
 ~~~~~~~~~~~~~
@@ -794,7 +794,7 @@ row channels        289.7 to 350.2, below rows 0, 1 and 2       ``u_*_row`` of C
 write-back          426.8 to 439.0, 114.3 to 130.3              ``u_wb_slice``                                      moved
 ==================  ==========================================  ==================================================  ==========
 
-T_N and T_S are left to the timing-driven placer. Moving their groups into their boxes as well left their logic spread between the boxes and the west column, and the placed WNS fell from -161 ps to -744 ps. The global placer cannot take the boxes as regions (it reads their free area as negative), so no box is a placement region in the database. Left alone, the placer drew T_N's and T_S's logic into the corridor and the east row channels, towards the links, and after the tree the corridor held cells on 73 to 78% of its area while T_N held 23% and T_S 3%. During global placement the corridor and the east column's row channels are therefore partial blockages that take cells on at most 35% of their area (``flow/shrimp_upe/place_limits.tcl``). They are removed before the slices move in, because the legalizer takes every blockage as full. At 35% the corridor ends at 50 to 54% after the tree, T_N at 35% and T_S at 25%, with setup and hold met after the tree's repair. At 20% the repair after the tree stopped at -187 ps (project record "Top placement, buffering and clock trunk", runs q1 to q3).
+T_N and T_S are left to the timing-driven placer. Moving their groups into their boxes as well left their logic spread between the boxes and the west column, and the placed WNS fell from -161 ps to -744 ps. The global placer cannot take the boxes as regions (it reads their free area as negative), so no box is a placement region in the database. Left alone, the placer drew T_N's and T_S's logic into the corridor and the east row channels, towards the links, and after the tree the corridor held cells on 73 to 78% of its area while T_N held 23% and T_S 3%. During global placement the corridor and the east column's row channels are therefore partial blockages that take cells on at most 35% of their area (``flow/shrimp_upe/place_limits.tcl``). They are removed before the slices move in, because the legalizer takes every blockage as full. At 35% the corridor ends at 50 to 54% after the tree, T_N at 35% and T_S at 25%, with setup and hold met after the tree's repair. At 20% the repair after the tree stopped at -187 ps (project record "Top placement, buffering and clock trunk", runs q1 to q3). An 8 um square of T_N beside the corridor's north end takes at most 35% as well, because every link from the corridor turns into T_N there, and after the tree of run q5 its cells covered about 84% of the free area, where all of the router's last markers lay. With the limit the same box held half the cells after the tree (run q6).
 
 Long top nets are buffered at placement, and no repair follows the global route. The wire estimate of the top (``flow/hooks/set_rc.tcl``) takes the layer mix that the global route gives nets of over 100 um (M2, M4 and M6 across, M3, M5 and M7 up) and its guides' length, 1.24 times the pins' half perimeter. A second repair puts a repeater at least every 120 um of estimated wire, with 20% margins on slew and capacitance, because the router takes top nets around the partitions. The partitions' timing views give their inputs no slew limit, so the flow holds the whole design, partition pins included, to the cells' 320 ps, and timing repair after the clock tree keeps the repeaters of placement. Before it, a setup repair works to 40 ps of slack, because the worst path of run q3 lost 63 ps between the global route's estimate and sign-off's extraction of the detailed route. The hold repair that follows keeps the flow's setup margin of 0.
 
@@ -909,4 +909,4 @@ The worst case is the same 9 cycles as before the changes after freeze, since th
 Status
 ------
 
-The floorplan figures are the architecture's estimates. The register-port rate, the landing delay, the read latencies with the link slices, the bank windows and the window for start-position changes are derived here and have not been measured. The testbench exercises the register handshake and its resets. The regs run measures a posted write at 25.1 ns, and the envelope case, which rewrites idle banks on all carriers with runs of 3.125 beats a stream on average, passes with writes 27.4 ns apart on average. It does not run at the 30 ns write that the derivation takes, where its plan would fail. The partition's drop analysis fed at the M7 crossings gave 0.71% in the freeze run. On the changed RTL, the partition of run h with its three routed ECO passes gave 0.61% on VDD, +12.2 ps of hold at FF and +1.7 ps of setup at SS, and its whole sign-off run passes (project record "Partition closure: accumulate loop and routed ECO"). The top of the changed RTL is routed (run q3), and its sign-off before the ECO pass reads -65.6 ps of setup and -23.4 ps of hold at SS and 82 ps of port skew against the 45.5 ps budget (project record "Top placement, buffering and clock trunk"). The link hops' skew in the clock-tree report has not yet been read hop by hop.
+The floorplan figures are the architecture's estimates. The register-port rate, the landing delay, the read latencies with the link slices, the bank windows and the window for start-position changes are derived here and have not been measured. The testbench exercises the register handshake and its resets. The regs run measures a posted write at 25.1 ns, and the envelope case, which rewrites idle banks on all carriers with runs of 3.125 beats a stream on average, passes with writes 27.4 ns apart on average. It does not run at the 30 ns write that the derivation takes, where its plan would fail. The partition's drop analysis fed at the M7 crossings gave 0.71% in the freeze run. On the changed RTL, the partition of run h with its three routed ECO passes gave 0.61% on VDD, +12.2 ps of hold at FF and +1.7 ps of setup at SS, and its whole sign-off run passes (project record "Partition closure: accumulate loop and routed ECO"). The top of the changed RTL is routed (runs q3 to q5), and the whole sign-off run of run q5 before any ECO pass reads -25.7 ps of setup at SS and -30.7 ps of hold at FF, passes port skew at every corner, and measures a static drop of 1.43% on VDD and 1.54% on VSS (project record "Top placement, buffering and clock trunk"). The link hops' skew in the clock-tree report has not yet been read hop by hop.

@@ -60,6 +60,10 @@ q2, top                    top     tree             -12.0 (3)  -0.02 (3)     +10
 q3, top                    top     sign-off (15)    -65.6      -0.65         -23 (SS)  3      0 edges       q2 and M6 grid origins
 q4, top (first route)      top     detailed route   -10 (GR)   -0.02 (GR)    n/a       8      0 edges       port clock balance, wb box, strap obstructions; stopped at iteration 44
 q4, top                    top     sign-off (16)    -40.6      -0.24         -19 (SS)  12     0 edges       as above, route ended at iteration 25
+q4e, top ECO               top     ECO route (17)   +5.8 (17)  n/a           n/a       470    n/a           673 cells added, stopped
+q5, top                    top     sign-off (18)    -25.7      -0.16         -31 (FF)  13     0 edges       8317335: K guard, ECO rules
+q5e, top ECO               top     ECO route (17)   +5.5 (17)  n/a           n/a       14645  n/a           991 cells added, stopped
+q6, top                    top     global route     -5.8 (GR)  -0.01 (GR)    +10 (3)   n/a    0 edges       corner at 35%: 18.5 um2 in the box
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -79,5 +83,8 @@ obstruction leaves the channels 8 um wide where the earlier views left 10 um. (1
 iteration 15. (13) horizontal, iteration 25. (14) the detailed route stopped at 19,190 violations
 after iteration 6, not converging. (15) before its ECO pass; DRC is the router's count, and
 sign-off also found one M6 short to a partition's VDD strap. (16) before any ECO pass, sign-off's
-clocks, slack, electrical, routing, LVS, grid and drop groups only.
+clocks, slack, electrical, routing, LVS, grid and drop groups only. (17) setup on the routed
+parasitics after the ECO's SLVT swaps, before its route; DRC is the router's count at its last
+finished iteration (13th for q4e, first for q5e). (18) whole sign-off run before any ECO pass, DRC
+the router's count.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

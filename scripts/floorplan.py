@@ -39,6 +39,7 @@ WRITE_BACK_HALF_HEIGHT = 8.0
 # share of the corridor and the east row channels open to the global placer, in percent
 CORRIDOR_PLACE_DENSITY = 35
 CHANNEL_PLACE_DENSITY = 35
+CORNER_BOX = 8.0
 
 # top M7 straps, as in flow/shrimp_upe/pdn.tcl: a VDD and VSS pair every pitch
 M7_PITCH = 20.0
@@ -260,6 +261,12 @@ def build(arguments):
         density_limits.append({"box": [slots[ROWS]["x"], slots[row + 1]["y"] + partition_height,
                                        corridor_west, slots[row]["y"]],
                                "max_density": CHANNEL_PLACE_DENSITY})
+    # T_N's corner beside the corridor's north end, where every link from the
+    # corridor turns into T_N: after the tree of run q5 its cells covered about
+    # 84% of the free area there and the router's last markers all lay in it
+    density_limits.append({"box": [strip_logic_west, keepout[3], keepout[0] + CORNER_BOX,
+                                   keepout[3] + CORNER_BOX],
+                           "max_density": CORRIDOR_PLACE_DENSITY})
     for limit in density_limits:
         limit["box"] = [round(value, 4) for value in limit["box"]]
 

@@ -13,17 +13,17 @@ the reorder buffer (`fakeregfile_128x64`) and the register port. The memory rele
 
 The design is **not signed off as a whole**. The partition `upe_carrier` is: its whole sign-off
 run on the changed RTL says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c). The
-top `shrimp_upe` routes on the changed RTL. Run q3 (the committed flow of b4ccfb4 on 14 threads,
-`runs/top_place.rst`) was signed off before its ECO pass and missed setup by 65.6 ps and hold by
-23.4 ps, with 85 slew pins, 82 ps of port skew, 133 ps of clock slew at the write-back slice, one
-short of a top wire on a partition's supply strap and unconnected supply pins of the clock trunk;
-its DRC group and 19 other groups passed. Run q4 takes those misses at their causes: the
-registers on port paths are brought to the mean clock arrival after the tree, the write-back
-slice has a box of its own, the partitions' M6 supply straps are routing obstructions, and the
-ECO routes the neighbours of its new cells again and ends at iteration 40. Its detailed route
-ends at iteration 25, because the router's late iterations spent hours on markers against the
-keep-out's routing obstruction that they never cleared. The top's ECO pass has not run through
-yet. The misses stand in `signoff/pending` with their figures, causes and attempts. The routed
+top `shrimp_upe` routes on the changed RTL, and its latest whole sign-off run (run q5, the
+committed flow of 8317335 on 8 threads, before any ECO pass, `runs/top_place.rst`) passes 20
+groups, the power grid and the static drop among them (1.43% on VDD, 1.54% on VSS against 1.7%).
+It misses setup by 25.7 ps and hold by 30.7 ps at FF, with 160 slew pins at SS, 102.4 ps of clock
+slew at one register on a branch net, a top wire on a partition's VDD strap that the router does
+not report, and 13 router markers and 2 DRC markers at the keep-out's north-west corner, where the
+tree stage packs the cells to about 84% of the free area. The top's routed ECO pass, which takes
+the timing, slew and clock-slew misses and routes the strap short again, did not converge on run
+q4 (470 violations after 13 iterations at 15 minutes each) and did not finish on run q5 in the
+session. Run q6 limits the placement density at the corner and halves the cells there after the
+tree. The misses stand in `signoff/pending` with their figures, causes and attempts. The routed
 top of run q4 is `runs/images/shrimp_upe_routed.png`.
 
 ## Targets and measured results
@@ -34,31 +34,31 @@ whole run in `build/signoff/upe_carrier` and recorded in `runs/signoff.csv` by
 `signoff run --record` (`runs/partition_closure.rst`). "routed" is the routed pass of both levels
 on the frozen RTL (`runs/routed_pass.rst`). "q3" is the top on the changed RTL, routed by the
 committed flow of b4ccfb4 on 14 threads and signed off before its ECO pass in a scratch clone
-(`runs/top_place.rst`); "q4" is the next top run (commits 6e91e4e to a5381d3), its detailed route ended at iteration 25, judged before any ECO pass by sign-off's clocks, slack, electrical, routing, LVS, grid and drop groups in a scratch clone of 20c59fa; "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
+(`runs/top_place.rst`); "q4" is the next top run (commits 6e91e4e to a5381d3), its detailed route ended at iteration 25, judged before any ECO pass by sign-off's clocks, slack, electrical, routing, LVS, grid and drop groups in a scratch clone of 20c59fa; "q5" is the top routed by the committed flow of 8317335 on 8 threads and signed off as one whole run before any ECO pass in a scratch clone of that commit, its figures recorded in `runs/signoff.csv`; "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
 derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, before any ECO pass: setup -40.6 ps at SS (13 endpoints), hold -18.8 ps at SS and -17.0 ps at FF; flat timing of both levels -40.6 ps setup and -22.0 ps hold (q3: -65.6 and -23.4 ps) | h; q4 |
-| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-18.8 ps at SS) before any ECO pass | h; q4 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, before any ECO pass: setup -25.7 ps at SS (13 endpoints), hold -18.8 ps at SS and -30.7 ps at FF (112 endpoints); flat timing of both levels -42.8 ps setup and -22.1 ps hold at SS, -30.7 ps hold at FF (q4: -40.6 and -22.0 ps at SS) | h; q5 |
+| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-18.8 ps at SS, -30.7 ps at FF) before any ECO pass | h; q5 |
 | register port clock | 200 MHz asynchronous | its paths meet in t4 after the tree (placement parasitics) | t4 |
 | uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; sdc, constrained and exceptions pass on the partition; partition port skew 27.0 ps | h |
 | throughput | 2000 REs per 1000 cycles a partition | 2000 | h, partition sign-off (bench) |
 | pilot to write-back latency | at most 9 cycles | 9; over the workload run 31,493 beats in 7 cycles, 1,489 in 8 and 210 in 9, the same on the RTL and on the partition's synthesized and final netlists (`make latency-table`) | h, partition sign-off (bench, gatesim) |
 | register-port rate for load-state rewrites | 16,384 context writes a 0.5 ms slot | a posted write measured at 25.1 ns by the bench, about 20,000 a slot | h, partition sign-off (bench) |
-| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 4.34% of 37,682 cells, flat 13.85% of 270,074 (`make check-vt-share`) | h; q4 |
+| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 4.34% of 37,682 cells, flat 13.85% of 270,074 (`make check-vt-share`) | h; q5 |
 | outline | 2:1 at 53% starting utilization | 489.24 x 244.62 um, 53.0% flat (fixed at freeze); partition 202.752 x 54.576 um | freeze; h |
 | keep-out | about 6% of the outline, east edge | 6.03%, centred on the east edge, blocked on M1 to M7 | routed |
 | channels between partitions | at most 10 um | 7.97 to 9.79 um between the partitions' outlines (8.016 um between rows since the M6 grid origins); the top also routes across the partitions in their free M6 tracks | routed; q3 |
 | pin edges | pilot west; results, gains north; register port south | 0 pins off their edge | routed |
 | layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6 (routing check passes); the top's routed wires on M2 to M7 | h; q3 |
-| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top grid 1.42% on VDD and 1.52% on VSS on the routed pass's database rebuilt with it (`runs/top_grid.rst`); on the routed tops of q3 and q4 sign-off's drop analysis did not run, because the clock trunk buffers' supply pins were on no net (fixed in a5381d3, not rerun) | h; grid; q4 |
-| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`, before any ECO pass) skew 446.1 ps over all of its registers and insertion up to 819.9 ps at SS; sign-off's port skew 27.7 ps at SS against 45.5 ps (q3: 82.3 ps), clock slew 103.7 ps at TT at three pins against 60 ps | h; q4 |
+| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top 1.43% on VDD and 1.54% on VSS in sign-off's drop analysis of the routed top at its power of 262.6 mW (the grid alone on the routed pass's database: 1.42% and 1.52%, `runs/top_grid.rst`) | h; q5 |
+| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`, before any ECO pass) skew 455.8 ps over all of its registers and insertion up to 826.0 ps at SS; sign-off's port skew passes at every corner (q4: 27.7 ps at SS against 45.5 ps; q3: 82.3 ps), clock slew 102.4 ps at TT at `u_arbiter.fired_before[6]`, which hangs on a branch net (4 pins), against 60 ps | h; q4; q5 |
 | size | about 27,000 cells a partition, 16,000 at the top | 27,465 a partition and 23,885 at the top (with the link slices and the write-back slice) at synthesis | h; t6 |
-| power | (not a target) | partition 30.95 mW; top 14.96 mW in sign-off's power figure, which counts the partitions and the reorder RAM only as far as their Liberty views state power (q3 before its ECO pass) | h; q3 |
-| RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top of q3 | h; q3 |
-| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`, on run q3 before its ECO pass) | h; q3 |
-| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on q3 before its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q3 |
+| power | (not a target) | partition 30.95 mW; top 262.6 mW in sign-off's power figure of the routed top, which counts each partition with the 30.95 mW of its own run (q3: 14.96 mW without them) | h; q5 |
+| RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top of q5 | h; q5 |
+| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`, on run q5 before any ECO pass) | h; q5 |
+| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on q5 before any ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 45 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q5; q3 |
 | mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value | h, partition sign-off |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches | h, partition sign-off |
 
@@ -143,6 +143,18 @@ figure and attempts):
   a partition's VDD strap is back at the same place despite the obstruction, 12 router markers
   stand at the keep-out's edge, 162 pins miss the slew limit and the trunk buffers' supplies were
   still unconnected (fixed in a5381d3). Its ECO pass has not run (`runs/top_place.rst`).
+- Run q5 (8317335) widens the keep-out's routing blockage by 0.2 um across each layer's tracks,
+  which clears the markers along its west edge, and gives the ECO three rules: nets with wires on
+  routing obstructions are routed again, registers on branch nets of the tree move to a leaf
+  buffer, and the trunk buffers' supplies are connected. Its whole sign-off run before any ECO
+  pass passes 20 groups, the grid and the drop included, and leaves slack, slew, clock slew, the
+  strap short and the corner's markers open (`runs/top_place.rst`). The ECO pass did not converge on
+  run q4 and did not end on run q5 in the session. Run q6 (`CORNER_BOX`) limits placement at the
+  keep-out's north-west corner and halves the cells there after the tree.
+- The own checks on run q5 before any ECO pass: the SLVT share (4.34% at the top, 13.85% flat),
+  the withdrawn-macro check, the clock-tree report and the scan shift simulation through all 36
+  chains pass; flat timing fails (-42.8 ps setup, -22.1 ps hold at SS, -30.7 ps at FF), and the
+  floorplan check fails on the flat starting utilization alone (54.6% against 53%).
 - The own checks on run q4 before any ECO pass: the SLVT share (4.34% at the top, 13.85% flat),
   the withdrawn-macro check and the clock-tree report pass; flat timing fails (-40.6 ps setup and
   -22.0 ps hold at SS; run q3 -86.5 and -26.8 ps). The floorplan check passes every item but the flat starting utilization,
