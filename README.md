@@ -24,7 +24,7 @@ the timing, slew and clock-slew misses and routes the strap short again, did not
 q4 (470 violations after 13 iterations at 15 minutes each) and did not finish on run q5 in the
 session. Run q6 limits the placement density at the corner and halves the cells there after the
 tree. The misses stand in `signoff/pending` with their figures, causes and attempts. The routed
-top of run q4 is `runs/images/shrimp_upe_routed.png`.
+top of run q5 is `runs/images/shrimp_upe_routed.png` (`make images` on its published database).
 
 ## Targets and measured results
 
