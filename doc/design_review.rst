@@ -254,8 +254,8 @@ Weaknesses found since the reviews, and not fixed:
   of the top has ended yet, so the fix is not shown.
 - The top's detailed route ends at iteration 25. In run q5 its 13 markers all lie at the
   keep-out's north-west corner, where the tree stage packed the cells to about 84% of the free
-  area. Run q6 limits the placement density there; whether its route clears the corner is not
-  known yet.
+  area. Run q6 limits the placement density there, and its route stood at 30 violations after
+  iteration 8 (run q5: 249), but it was not finished, so whether the corner clears is not shown.
 - The keep-out's routing blockage reaches 0.2 um further across each layer's tracks. The guard
   takes about five tracks on each side of K that the corner's nets used.
 - The top's ECO pass did not converge on run q4: its router stood at 470 violations after 13
