@@ -248,14 +248,14 @@ Weaknesses found since the reviews, and not fixed:
   the forwarding path was kept, and the specification's argument was corrected.
 
 - The top's detailed router puts a top wire on a partition's VDD strap on M6 at the same place in
-  runs q3, q4 and q5, inside the view's pin and obstruction and the top's own obstruction over the
+  runs q3, q4 and q5 and at another in run q6, inside the view's pin and obstruction and the top's own obstruction over the
   strap, and reports no marker for it. The cause in the router is not known. The top's ECO pass
   routes again every signal net with a wire on an obstruction and finds this net, but no ECO pass
   of the top has ended yet, so the fix is not shown.
 - The top's detailed route ends at iteration 25. In run q5 its 13 markers all lie at the
   keep-out's north-west corner, where the tree stage packed the cells to about 84% of the free
-  area. Run q6 limits the placement density there, and its route stood at 30 violations after
-  iteration 8 (run q5: 249), but it was not finished, so whether the corner clears is not shown.
+  area. Run q6 limits the placement density there, and its route ends at iteration 16 with no
+  marker; it has not been through the ECO pass or sign-off, whose DRC and LVS would show it.
 - The keep-out's routing blockage reaches 0.2 um further across each layer's tracks. The guard
   takes about five tracks on each side of K that the corner's nets used.
 - The top's ECO pass did not converge on run q4: its router stood at 470 violations after 13

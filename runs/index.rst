@@ -63,7 +63,7 @@ q4, top                    top     sign-off (16)    -40.6      -0.24         -19
 q4e, top ECO               top     ECO route (17)   +5.8 (17)  n/a           n/a       470    n/a           673 cells added, stopped
 q5, top                    top     sign-off (18)    -25.7      -0.16         -31 (FF)  13     0 edges       8317335: K guard, ECO rules
 q5e, top ECO               top     ECO route (17)   +5.5 (17)  n/a           n/a       14645  n/a           991 cells added, stopped
-q6, top                    top     route (19)       -5.8 (GR)  -0.01 (GR)    +10 (3)   30     0 edges       corner at 35%, route not ended
+q6, top                    top     detailed route   -5.8 (GR)  -0.01 (GR)    +10 (3)   0      0 edges       corner at 35%; one strap short (19)
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -86,5 +86,6 @@ sign-off also found one M6 short to a partition's VDD strap. (16) before any ECO
 clocks, slack, electrical, routing, LVS, grid and drop groups only. (17) setup on the routed
 parasitics after the ECO's SLVT swaps, before its route; DRC is the router's count at its last
 finished iteration (13th for q4e, first for q5e). (18) whole sign-off run before any ECO pass, DRC
-the router's count. (19) detailed route stopped by the session's end; DRC after its iteration 8 (run q5: 249).
+the router's count. (19) the router's count, 0 from iteration 16 on; the ECO's probe finds one wire on a partition's
+supply strap that the router does not report.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

@@ -23,8 +23,8 @@ tree stage packs the cells to about 84% of the free area. The top's routed ECO p
 the timing, slew and clock-slew misses and routes the strap short again, did not converge on run
 q4 (470 violations after 13 iterations at 15 minutes each) and did not finish on run q5 in the
 session. Run q6 limits the placement density at the corner, which halves the cells there after the
-tree, and its detailed route stood at 30 violations after 8 iterations (run q5: 249) when the
-session closed, before the route ended. The misses stand in `signoff/pending` with their figures, causes and attempts. The routed
+tree, and its detailed route ends at iteration 16 with no marker, the top's first; a wire on a
+partition's supply strap, which the router does not report, is again left for the ECO pass. The misses stand in `signoff/pending` with their figures, causes and attempts. The routed
 top of run q5 is `runs/images/shrimp_upe_routed.png` (`make images` on its published database).
 
 ## Targets and measured results
@@ -152,8 +152,8 @@ figure and attempts):
   strap short and the corner's markers open (`runs/top_place.rst`). The ECO pass did not converge on
   run q4 and did not end on run q5 in the session. Run q6 (`CORNER_BOX`) limits placement at the
   keep-out's north-west corner and halves the cells there after the tree; its detailed route
-  converged much faster (30 violations after iteration 8, run q5 249) and had not ended when the
-  session closed.
+  ends at iteration 16 with no marker (run q5: 13 at iteration 25). It has had no ECO pass and no
+  sign-off yet.
 - The own checks on run q5 before any ECO pass: the SLVT share (4.34% at the top, 13.85% flat),
   the withdrawn-macro check, the clock-tree report and the scan shift simulation through all 36
   chains pass; flat timing fails (-42.8 ps setup, -22.1 ps hold at SS, -30.7 ps at FF), and the
