@@ -80,6 +80,7 @@ export ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_L
 export ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
 export ECO_PORT_BUFFER_REACH ?= 10
 export ECO_PORT_REPEATER_REACH ?= 40
+export ECO_REHANG_REACH ?= 25
 export ECO_REPEATER_CELL ?= BUFx12f_ASAP7_75t_SL
 # setup by Vt swap on the routed level; the share stays under the Vt-mix target of 28%
 export ECO_SETUP_MARGIN ?= 5

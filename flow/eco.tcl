@@ -141,9 +141,14 @@ foreach inst [$block getInsts] {
 # slew at its far end: in run q4 u_arbiter.fired_before[6] hung on a branch net
 # that spans 100 um to the inputs of nine leaf buffers, 103.7 ps at TT against
 # the 60 ps clock slew limit. Such a register moves to the nearest leaf buffer
-# of the tree on that net whose output drives registers only. The buffers that
-# port_clock_balance.tcl adds are not leaves of the tree and are left alone.
+# of the tree on that net, within ECO_REHANG_REACH. Run q6e took only leaves
+# whose loads were all registers, which passed over the leaves beside such
+# registers (their nets hold the tree's dummy loads), and moved
+# g_link[2].u_ret_row.out_valid 88 um to another leaf, at 357 ps of clock slew.
+# The buffers that port_clock_balance.tcl adds are not leaves of the tree and
+# are left alone.
 if { [env_var_equals ECO_REHANG_BRANCH_REGISTERS 1] } {
+  set rehang_reach $::env(ECO_REHANG_REACH)
   set rehung 0
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
@@ -160,33 +165,28 @@ if { [env_var_equals ECO_REHANG_BRANCH_REGISTERS 1] } {
       if { [$master isSequential] && [[$sink getMTerm] getName] eq "CLK"
            && ![string match fake* [$master getName]] && ![string match ICG* [$master getName]] } {
         lappend registers $sink
-      } elseif { [string match clkbuf_leaf_* [$inst getName]] } {
-        set output [[$inst findITerm Y] getNet]
-        if { $output eq "NULL" } {
-          continue
-        }
-        set leaf 1
-        foreach load [$output getITerms] {
-          if { ![$load isOutputSignal] && ![[[$load getInst] getMaster] isSequential] } {
-            set leaf 0
-          }
-        }
-        if { $leaf } {
-          lappend leaves $inst
-        }
+      } elseif { [string match clkbuf_leaf_* [$inst getName]] && [[$inst findITerm Y] getNet] ne "NULL" } {
+        lappend leaves $inst
       }
     }
     if { [llength $registers] == 0 || [llength $leaves] == 0 } {
       continue
     }
     foreach sink $registers {
-      lassign [$sink getAvgXY] found x y
-      set leaf_net [[[nearest_inst $leaves $x $y] findITerm Y] getNet]
+      lassign [[$sink getInst] getLocation] x y
+      set leaf [nearest_inst $leaves $x $y]
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [ord::dbu_to_microns [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]]
+      if { $distance > $rehang_reach } {
+        puts "eco: [[$sink getInst] getName] stays on [$net getName], the nearest leaf [$leaf getName] is $distance um away"
+        continue
+      }
+      set leaf_net [[$leaf findITerm Y] getNet]
       $sink disconnect
       $sink connect $leaf_net
       dict set touched [$net getName] 1
       dict set touched [$leaf_net getName] 1
-      puts "eco: [[$sink getInst] getName] moved from [$net getName] to [$leaf_net getName]"
+      puts "eco: [[$sink getInst] getName] moved from [$net getName] to [$leaf_net getName], $distance um"
       incr rehung
     }
   }
@@ -537,7 +537,7 @@ if { [env_var_equals ECO_REROUTE_NEIGHBOURS 1] } {
 # of run q4 left a top wire on a partition's VDD strap, inside the strap's
 # obstruction, without reporting it, and the obstructions that the ECO's own
 # sourcing of PRE_GLOBAL_ROUTE_TCL adds can cover wires of the routed run.
-if { [env_var_equals ECO_REROUTE_OBSTRUCTED 1] } {
+proc obstructed_nets { block skip } {
   set bin_size [expr { round(1.0 * [[$block getTech] getDbUnitsPerMicron]) }]
   set obstructed [dict create]
   foreach obstruction [$block getObstructions] {
@@ -547,12 +547,12 @@ if { [env_var_equals ECO_REROUTE_OBSTRUCTED 1] } {
       dict lappend obstructed "$layer,$bin" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set before_count [dict size $touched]
+  set nets {}
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"
-         || [dict exists $touched [$net getName]] } {
+         || [dict exists $skip [$net getName]] } {
       continue
     }
     set paths [odb::dbWirePathItr]
@@ -595,10 +595,18 @@ if { [env_var_equals ECO_REROUTE_OBSTRUCTED 1] } {
       }
     }
     if { $hit } {
-      dict set touched [$net getName] 1
+      lappend nets $net
     }
   }
-  puts "eco: [expr { [dict size $touched] - $before_count }] nets with wires on obstructions to route again"
+  return $nets
+}
+
+if { [env_var_equals ECO_REROUTE_OBSTRUCTED 1] } {
+  set obstructed [obstructed_nets $block $touched]
+  foreach net $obstructed {
+    dict set touched [$net getName] 1
+  }
+  puts "eco: [llength $obstructed] nets with wires on obstructions to route again"
 }
 
 # new guides and wires for the touched nets only; the router keeps every
@@ -612,6 +620,22 @@ dict for {name value} $touched {
 global_route -end_incremental -allow_congestion
 source [file join [file dirname [info script]] hooks route_layers.tcl]
 puts "eco: [llength $added] cells added, [dict size $touched] nets with new guides"
+
+# With the other nets' wires kept, the router's first passes leave those wires
+# in place and take the touched nets around them. In the top's full channels
+# run q6e's went up to 270 um out of their way (108 nets, 64 of them by more
+# than 100 um, clock nets among them) and lost 230 ps of setup and 360 ps of
+# hold, so there every wire goes and every net is routed on its guides.
+if { [env_var_equals ECO_ROUTE_ALL 1] } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed more nets removed, every net is routed again"
+}
 
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -644,6 +668,27 @@ for { set attempt 1 } { 1 } { incr attempt } {
       odb::dbWire_destroy [$net getWire]
     }
     puts "eco: attempt $attempt stopped on $pin, wires of [$net getName] removed"
+  }
+}
+
+# the router does not report a wire on an obstruction, so any that it left is
+# found here and routed again
+if { [env_var_equals ECO_REROUTE_OBSTRUCTED 1] } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set obstructed [obstructed_nets $block [dict create]]
+    if { [llength $obstructed] == 0 } {
+      break
+    }
+    if { $attempt > 3 } {
+      puts "eco: [llength $obstructed] nets still on obstructions after three routes"
+      break
+    }
+    foreach net $obstructed {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [llength $obstructed] nets on obstructions after the route, routed again"
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+      -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 {*}$route_args
   }
 }
 

@@ -55,10 +55,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/shrimp_upe/clock_balance.tcl
 export DETAILED_ROUTE_END_ITERATION = 25
 export ECO_ROUTE_END_ITERATION = 25
 
-# the top's ECO pass (flow/eco.tcl) routes again the nets of the cells beside
-# new ones and every signal net with a wire on a routing obstruction, and
-# moves registers on branch nets of the tree to leaf buffers
-export ECO_REROUTE_NEIGHBOURS = 1
+# the top's ECO pass (flow/eco.tcl) routes every net again on its guides,
+# routes again every net with a wire on a routing obstruction, and moves
+# registers on branch nets of the tree to leaf buffers
+export ECO_ROUTE_ALL = 1
 export ECO_REROUTE_OBSTRUCTED = 1
 export ECO_REHANG_BRANCH_REGISTERS = 1
 
