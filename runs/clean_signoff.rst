@@ -34,3 +34,13 @@ sign-off and the project's checks did not run in this clone. The target now runs
 sign-off first. Not run here: the sign-off of either level, the scan, SLVT, flat-timing,
 clock-tree, withdrawn-macro, floorplan and latency steps. The partition's sign-off and checks on
 the identical results are those of commit ecb945c (``runs/partition_closure.rst``).
+
+Partition ECO passes with the changed ECO script
+------------------------------------------------
+
+``flow/eco.tcl`` has changed since commit ecb945c, with rules that only the top's settings turn
+on. The partition's three ECO passes ran again (``make eco-upe_carrier`` of commit 7a6896a, 8
+threads, in a scratch build from the same routed partition). The first pass swapped a few cells
+to other Vt than before (``_30027_`` to RVT instead of SLVT, among others), and the second and third
+gave a final netlist, DEF and SPEF identical to the signed-off ones (``cmp``; the SPEF differs only
+in its date line), so the signed-off partition is the committed flow's result.
