@@ -21,6 +21,24 @@ report_tns -digits 1
 
 # the router keeps the guides of the nets that the edits leave alone
 remove_fillers
+
+# The global router counts the kept wires as used tracks, and in the top's
+# full channels it sent the touched nets of run q6f far out of their way (58
+# nets' guides grew by more than 100 um, net10319's from y 120 to 122 um to
+# y 111 to 231 um), and the detailed router followed them. Where every net is
+# routed again anyway (ECO_ROUTE_ALL), every wire therefore goes before the
+# global router starts, and the touched nets' guides stay as short as the
+# routed run's.
+if { [env_var_equals ECO_ROUTE_ALL 1] } {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets removed, every net is routed again on its guides"
+}
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
@@ -609,8 +627,8 @@ if { [env_var_equals ECO_REROUTE_OBSTRUCTED 1] } {
   puts "eco: [llength $obstructed] nets with wires on obstructions to route again"
 }
 
-# new guides and wires for the touched nets only; the router keeps every
-# other net's wires through its first passes
+# new guides and wires for the touched nets only; unless every wire is gone
+# already, the router keeps every other net's wires through its first passes
 dict for {name value} $touched {
   set net [$block findNet $name]
   if { $net ne "NULL" && [$net getWire] ne "NULL" } {
@@ -620,22 +638,6 @@ dict for {name value} $touched {
 global_route -end_incremental -allow_congestion
 source [file join [file dirname [info script]] hooks route_layers.tcl]
 puts "eco: [llength $added] cells added, [dict size $touched] nets with new guides"
-
-# With the other nets' wires kept, the router's first passes leave those wires
-# in place and take the touched nets around them. In the top's full channels
-# run q6e's went up to 270 um out of their way (108 nets, 64 of them by more
-# than 100 um, clock nets among them) and lost 230 ps of setup and 360 ps of
-# hold, so there every wire goes and every net is routed on its guides.
-if { [env_var_equals ECO_ROUTE_ALL 1] } {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco: wires of $destroyed more nets removed, every net is routed again"
-}
 
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
