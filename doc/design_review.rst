@@ -248,22 +248,23 @@ Weaknesses found since the reviews, and not fixed:
   the forwarding path was kept, and the specification's argument was corrected.
 
 - The top's detailed router puts a top wire on a partition's VDD strap on M6 at the same place in
-  runs q3, q4 and q5 and at another in run q6, inside the view's pin and obstruction and the top's own obstruction over the
-  strap, and reports no marker for it. The cause in the router is not known. The top's ECO pass
-  routes again every signal net with a wire on an obstruction and finds this net, but no ECO pass
-  of the top has ended yet, so the fix is not shown.
+  runs q3, q4 and q5 and at another in run q6 and in its ECO pass q6f, inside the view's pin and
+  obstruction and the top's own obstruction over the strap, and reports no marker for it. The cause
+  in the router is not known. The top's ECO pass finds such nets before and after its route and
+  routes them again; in pass q6f the net was clear after one more route, and sign-off's LVS found
+  no short.
 - The top's detailed route ends at iteration 25. In run q5 its 13 markers all lie at the
   keep-out's north-west corner, where the tree stage packed the cells to about 84% of the free
-  area. Run q6 limits the placement density there, and its route ends at iteration 16 with no
-  marker; it has not been through the ECO pass or sign-off, whose DRC and LVS would show it.
+  area. Run q6 limits the placement density there, its route ends at iteration 16 with no marker,
+  and sign-off of its ECO pass q6f found no marker at the corner and no DRC error.
 - The keep-out's routing blockage reaches 0.2 um further across each layer's tracks. The guard
   takes about five tracks on each side of K that the corner's nets used.
-- The top's ECO pass did not converge on run q4: its router stood at 470 violations after 13
-  iterations, at 15 minutes an iteration, and on run q5 its first iteration alone took 40 minutes
-  (14,645 violations). It adds hold cells on 500 to 700 pins into a routed design, and the cells
-  beside them lose their nets' wires as well (1,181 and 1,599 nets). The neighbour rule did not
-  prevent DRT-1231 on run q4 either (one stop, at a scan enable). The ECO's detailed route ends at
-  iteration 25 at the top.
+- With the other nets' wires kept, the top's ECO pass did not converge on runs q4 and q5, and on
+  run q6 (pass q6e) it converged but its touched nets detoured by up to 428 um. The pass now routes
+  every net again (about 110 minutes on 14 threads), and in pass q6f the touched nets still
+  detoured, because the pass's global route counted the kept wires as used tracks. Removing every
+  wire before that route keeps the guides local in a global-route test (q6g); the pass with that
+  order (q6h) has not been through sign-off, so its timing is not shown.
 - The port registers are brought to the mean clock arrival by delay buffers at their clock pins,
   measured on placement parasitics after the tree. Routing moves them again, and nothing corrects
   that afterwards.

@@ -356,7 +356,7 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- The top of the changed RTL is routed (runs q3 to q5) but not signed off, and no ECO pass of it has finished. Run q5, before any ECO pass, misses setup by 25.7 ps at SS and hold by 30.7 ps at FF, has 160 pins over the slew limit at SS, one register with 102.4 ps of clock slew, a top wire shorted to a partition's VDD strap on M6, and 13 router markers and 2 DRC markers at the keep-out's north-west corner. Its port skew, power grid and static drop (1.43% and 1.54%) pass. The keep-out's routing blockage is widened by 0.2 um across each layer's tracks, and no top wire comes within spacing of it along its west edge. The top's views are therefore not released.
+- The top of the changed RTL is routed and has been through its ECO pass (pass q6f of run q6), but it is not signed off. Sign-off of pass q6f finds no DRC or LVS error, and its port skew, power grid and static drop pass. It misses setup by 86.5 ps at SS and hold by 114.2 ps at FF, has 55 pins over the slew limit at SS, one register with 121.4 ps of clock slew and 2 routing spacing markers at u_carrier6's edge, most of it on nets that the ECO's global route took out of their way. Run q5 before any ECO pass missed setup by 25.7 ps and hold by 30.7 ps. The top's views are therefore not released.
 - The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
 - The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.

@@ -65,6 +65,8 @@ q5, top                    top     sign-off (18)    -25.7      -0.16         -31
 q5e, top ECO               top     ECO route (17)   +5.5 (17)  n/a           n/a       14645  n/a           991 cells added, stopped
 q6, top                    top     detailed route   -5.8 (GR)  -0.01 (GR)    +10 (3)   0      0 edges       corner at 35%; one strap short (19)
 q6e, top ECO               top     ECO route (4)    -243.9     -50.6 (4)     -388 (4)  0      n/a           880 cells added; detours (20)
+q6f, top ECO               top     sign-off (21)    -86.5      -0.57         -114(FF)  2      n/a           all nets routed; LVS, DRC clean
+q6g, top ECO test          top     global route     n/a        n/a           n/a       n/a    none          wires removed first; guides local
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -89,5 +91,6 @@ parasitics after the ECO's SLVT swaps, before its route; DRC is the router's cou
 finished iteration (13th for q4e, first for q5e). (18) whole sign-off run before any ECO pass, DRC
 the router's count. (19) the router's count, 0 from iteration 16 on; the ECO's probe finds one wire on a partition's
 supply strap that the router does not report. (20) the flow's extraction after the pass's route, before its SLVT
-swap; the router's count at its iteration 8; touched nets detoured around kept wires (``top_place.rst``).
+swap; the router's count at its iteration 8; touched nets detoured (``top_place.rst``). (21) whole sign-off run; DRC is
+sign-off's routing count; the detours of the touched nets remain, from the pass's global route.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

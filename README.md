@@ -12,20 +12,18 @@ the reorder buffer (`fakeregfile_128x64`) and the register port. The memory rele
 ![routed partition](runs/images/upe_carrier_routed.png)
 
 The design is **not signed off as a whole**. The partition `upe_carrier` is: its whole sign-off
-run on the changed RTL says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c). The
-top `shrimp_upe` routes on the changed RTL, and its latest whole sign-off run (run q5, the
-committed flow of 8317335 on 8 threads, before any ECO pass, `runs/top_place.rst`) passes 20
-groups, the power grid and the static drop among them (1.43% on VDD, 1.54% on VSS against 1.7%).
-It misses setup by 25.7 ps and hold by 30.7 ps at FF, with 160 slew pins at SS, 102.4 ps of clock
-slew at one register on a branch net, a top wire on a partition's VDD strap that the router does
-not report, and 13 router markers and 2 DRC markers at the keep-out's north-west corner, where the
-tree stage packs the cells to about 84% of the free area. The top's routed ECO pass, which takes
-the timing, slew and clock-slew misses and routes the strap short again, did not converge on run
-q4 (470 violations after 13 iterations at 15 minutes each) and did not finish on run q5 in the
-session. Run q6 limits the placement density at the corner, which halves the cells there after the
-tree, and its detailed route ends at iteration 16 with no marker, the top's first; a wire on a
-partition's supply strap, which the router does not report, is again left for the ECO pass. The misses stand in `signoff/pending` with their figures, causes and attempts. The routed
-top of run q5 is `runs/images/shrimp_upe_routed.png` (`make images` on its published database).
+run on the changed RTL says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c, and
+the committed ECO script gives the same partition, `runs/clean_signoff.rst`). The top `shrimp_upe`
+is routed and through its ECO pass (pass q6f of run q6, commit dfd3f60 on 14 threads,
+`runs/top_place.rst`). Its whole sign-off run passes 23 groups, among them DRC, LVS, the power
+grid and the static drop (1.43% on VDD, 1.54% on VSS against 1.7%), but it misses setup by 86.5 ps
+at SS and hold by 114.2 ps at FF, with 55 slew pins at SS, 121.4 ps of clock slew at one register
+and 2 routing spacing markers. Most of these misses sit on nets that the ECO pass's global route
+took far out of their way, because it counted the kept wires of the other nets as used tracks.
+Commit be57f63 removes every wire before that route, which keeps the guides local in a
+global-route test, and its ECO pass has not been through sign-off. The misses stand in
+`signoff/pending` with their figures, causes and attempts. The routed top of pass q6f is
+`runs/images/shrimp_upe_routed.png` (`flow/image.tcl` on its published database).
 
 ## Targets and measured results
 
@@ -35,31 +33,31 @@ whole run in `build/signoff/upe_carrier` and recorded in `runs/signoff.csv` by
 `signoff run --record` (`runs/partition_closure.rst`). "routed" is the routed pass of both levels
 on the frozen RTL (`runs/routed_pass.rst`). "q3" is the top on the changed RTL, routed by the
 committed flow of b4ccfb4 on 14 threads and signed off before its ECO pass in a scratch clone
-(`runs/top_place.rst`); "q4" is the next top run (commits 6e91e4e to a5381d3), its detailed route ended at iteration 25, judged before any ECO pass by sign-off's clocks, slack, electrical, routing, LVS, grid and drop groups in a scratch clone of 20c59fa; "q5" is the top routed by the committed flow of 8317335 on 8 threads and signed off as one whole run before any ECO pass in a scratch clone of that commit, its figures recorded in `runs/signoff.csv`; "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
+(`runs/top_place.rst`); "q4" is the next top run (commits 6e91e4e to a5381d3), its detailed route ended at iteration 25, judged before any ECO pass by sign-off's clocks, slack, electrical, routing, LVS, grid and drop groups in a scratch clone of 20c59fa; "q5" is the top routed by the committed flow of 8317335 on 8 threads and signed off as one whole run before any ECO pass in a scratch clone of that commit; "q6f" is run q6 with the ECO pass of dfd3f60 on 14 threads, signed off as one whole run in a scratch clone of f3b5184, its figures recorded in `runs/signoff.csv`; "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
 derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, before any ECO pass: setup -25.7 ps at SS (13 endpoints), hold -18.8 ps at SS and -30.7 ps at FF (112 endpoints); flat timing of both levels -42.8 ps setup and -22.1 ps hold at SS, -30.7 ps hold at FF (q4: -40.6 and -22.0 ps at SS) | h; q5 |
-| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-18.8 ps at SS, -30.7 ps at FF) before any ECO pass | h; q5 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, after its ECO pass: setup -86.5 ps at SS (19 endpoints), hold -102.6 ps at SS and -114.2 ps at FF (107 endpoints), most of it on nets detoured by the pass's global route; flat timing of both levels the same figures. Before any ECO pass (q5): setup -25.7 ps, hold -30.7 ps at FF | h; q6f; q5 |
+| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-102.6 ps at SS, -114.2 ps at FF) | h; q6f |
 | register port clock | 200 MHz asynchronous | its paths meet in t4 after the tree (placement parasitics) | t4 |
 | uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; sdc, constrained and exceptions pass on the partition; partition port skew 27.0 ps | h |
 | throughput | 2000 REs per 1000 cycles a partition | 2000 | h, partition sign-off (bench) |
 | pilot to write-back latency | at most 9 cycles | 9; over the workload run 31,493 beats in 7 cycles, 1,489 in 8 and 210 in 9, the same on the RTL and on the partition's synthesized and final netlists (`make latency-table`) | h, partition sign-off (bench, gatesim) |
 | register-port rate for load-state rewrites | 16,384 context writes a 0.5 ms slot | a posted write measured at 25.1 ns by the bench, about 20,000 a slot | h, partition sign-off (bench) |
-| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 4.34% of 37,682 cells, flat 13.85% of 270,074 (`make check-vt-share`) | h; q5 |
+| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 4.93% of 38,022 cells, flat 13.92% of 270,414 (`make check-vt-share`) | h; q6f |
 | outline | 2:1 at 53% starting utilization | 489.24 x 244.62 um, 53.0% flat (fixed at freeze); partition 202.752 x 54.576 um | freeze; h |
 | keep-out | about 6% of the outline, east edge | 6.03%, centred on the east edge, blocked on M1 to M7 | routed |
 | channels between partitions | at most 10 um | 7.97 to 9.79 um between the partitions' outlines (8.016 um between rows since the M6 grid origins); the top also routes across the partitions in their free M6 tracks | routed; q3 |
 | pin edges | pilot west; results, gains north; register port south | 0 pins off their edge | routed |
 | layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6 (routing check passes); the top's routed wires on M2 to M7 | h; q3 |
-| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top 1.43% on VDD and 1.54% on VSS in sign-off's drop analysis of the routed top at its power of 262.6 mW (the grid alone on the routed pass's database: 1.42% and 1.52%, `runs/top_grid.rst`) | h; q5 |
-| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`, before any ECO pass) skew 455.8 ps over all of its registers and insertion up to 826.0 ps at SS; sign-off's port skew passes at every corner (q4: 27.7 ps at SS against 45.5 ps; q3: 82.3 ps), clock slew 102.4 ps at TT at `u_arbiter.fired_before[6]`, which hangs on a branch net (4 pins), against 60 ps | h; q4; q5 |
+| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top 1.43% on VDD and 1.54% on VSS in sign-off's drop analysis of the routed top at its power of 262.7 mW (the grid alone on the routed pass's database: 1.42% and 1.52%, `runs/top_grid.rst`) | h; q6f |
+| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`) skew 472.8 ps over all of its registers and insertion up to 814.2 ps at SS; sign-off's port skew passes at every corner (q4: 27.7 ps at SS against 45.5 ps; q3: 82.3 ps), clock slew 121.4 ps at TT at `u_regs.read_return`, on a leaf net that the ECO pass's route lengthened from 76 to 230 um, against 60 ps | h; q4; q6f |
 | size | about 27,000 cells a partition, 16,000 at the top | 27,465 a partition and 23,885 at the top (with the link slices and the write-back slice) at synthesis | h; t6 |
-| power | (not a target) | partition 30.95 mW; top 262.6 mW in sign-off's power figure of the routed top, which counts each partition with the 30.95 mW of its own run (q3: 14.96 mW without them) | h; q5 |
-| RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top of q5 | h; q5 |
-| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`, on run q5 before any ECO pass) | h; q5 |
-| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on q5 before any ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 45 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q5; q3 |
+| power | (not a target) | partition 30.95 mW; top 262.7 mW in sign-off's power figure of the routed top, which counts each partition with the 30.95 mW of its own run (q3: 14.96 mW without them) | h; q6f |
+| RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO pass | h; q6f |
+| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6f |
+| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 43 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6f; q3 |
 | mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value | h, partition sign-off |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches | h, partition sign-off |
 
@@ -152,8 +150,17 @@ figure and attempts):
   strap short and the corner's markers open (`runs/top_place.rst`). The ECO pass did not converge on
   run q4 and did not end on run q5 in the session. Run q6 (`CORNER_BOX`) limits placement at the
   keep-out's north-west corner and halves the cells there after the tree; its detailed route
-  ends at iteration 16 with no marker (run q5: 13 at iteration 25). It has had no ECO pass and no
-  sign-off yet.
+  ends at iteration 16 with no marker (run q5: 13 at iteration 25).
+- The ECO pass of run q6 converged for the first time (pass q6e, 8 iterations with the other
+  wires kept), but its touched nets detoured by up to 428 um and two registers moved to far leaf
+  buffers (-243.9 ps setup, -387.7 ps hold). Pass q6f (dfd3f60) moves a register only to the
+  nearest leaf within 25 um and routes every net again; its whole sign-off run finds no DRC or LVS
+  error and leaves slack, slew, one clock-slew pin and 2 spacing markers open, on nets that the
+  pass's global route still detoured. Its own checks: SLVT share, withdrawn macro, clock tree and
+  the scan shift simulation through all 36 chains pass; flat timing fails (-86.5 ps setup,
+  -102.6 ps hold at SS, -114.2 ps at FF), and the floorplan check fails on the flat starting
+  utilization alone (54.6% against 53%). The ECO pass of be57f63 removes every wire before its
+  global route (`runs/top_place.rst`).
 - The own checks on run q5 before any ECO pass: the SLVT share (4.34% at the top, 13.85% flat),
   the withdrawn-macro check, the clock-tree report and the scan shift simulation through all 36
   chains pass; flat timing fails (-42.8 ps setup, -22.1 ps hold at SS, -30.7 ps at FF), and the
@@ -167,7 +174,7 @@ figure and attempts):
 - A `make signoff` in a fresh clone of 41760fb rebuilt the partition to the same final netlist
   and Liberty views as the signed-off one, and was stopped while the top's global route was still
   iterating after 85 minutes (`runs/clean_signoff.rst`).
-- Release 1.0 and the top's hand-off views wait for a signed-off top, or at least its ECO pass. `make handoff HANDOFF_LEVELS=upe_carrier`
+- Release 1.0 and the top's hand-off views wait for a signed-off top, or for the best ECO pass's result. `make handoff HANDOFF_LEVELS=upe_carrier`
   gathers the partition's views with their checksums.
 - Two cases of the second plan review are settled by the two load-state banks and the software
   rules of the interface specification; `doc/design_review.rst` lists the cases and the
