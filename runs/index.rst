@@ -67,7 +67,7 @@ q6, top                    top     detailed route   -5.8 (GR)  -0.01 (GR)    +10
 q6e, top ECO               top     ECO route (4)    -243.9     -50.6 (4)     -388 (4)  0      n/a           880 cells added; detours (20)
 q6f, top ECO               top     sign-off (21)    -86.5      -0.57         -114(FF)  2      n/a           all nets routed; LVS, DRC clean
 q6g, top ECO test          top     global route     n/a        n/a           n/a       n/a    none          wires removed first; guides local
-q6h, top ECO               top     ECO route        -12.3 (17) n/a           n/a       3      n/a           be57f63; not ended, stopped
+q6h, top ECO               top     ECO route        -12.3(17)  n/a           n/a       3      n/a           be57f63; not ended, stopped
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
