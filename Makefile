@@ -46,10 +46,11 @@ check-withdrawn: platform
 	$(PYTHON_EXE) scripts/check_withdrawn.py build/platform/asap7/lef/*.lef
 	! $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn/netlist.v > /dev/null
 
-# the test command of the project: what CI runs on every landing
-CI_STEPS = model-test cases-check bench-shrimp_upe bench-upe_carrier gpl-upe_carrier \
-	early-upe_carrier early-shrimp_upe check-floorplan-ci check-floorplan-bad check-withdrawn \
-	four-state four-state-bad latency-table-ci latency-table-bad
+# the test command of the project: what CI runs on every landing, in two
+# lanes side by side, since the top's bench alone takes about 13 minutes
+CI_STEPS = bench-shrimp_upe latency-table-ci latency-table-bad // \
+	model-test cases-check bench-upe_carrier gpl-upe_carrier early-upe_carrier early-shrimp_upe \
+	check-floorplan-ci check-floorplan-bad check-withdrawn four-state four-state-bad
 
 ci:
 	scripts/ci_checks.sh $(CI_STEPS)
