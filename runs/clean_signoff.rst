@@ -44,3 +44,34 @@ threads, in a scratch build from the same routed partition). The first pass swap
 to other Vt than before (``_30027_`` to RVT instead of SLVT, among others), and the second and third
 gave a final netlist, DEF and SPEF identical to the signed-off ones (``cmp``; the SPEF differs only
 in its date line), so the signed-off partition is the committed flow's result.
+
+Clean-checkout make signoff of commit d45e074 (run rel1)
+--------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit d45e074 with an empty HOME, at the pinned thread
+counts, beside the top's ECO passes q6i and q6j and their sign-off runs (the flow niced by 10):
+
+=============================================  ===========  ===========
+stage                                          started      took
+=============================================  ===========  ===========
+platform, partition synthesis to global route  10:56        15 min
+partition detailed route, final                 11:11        55 min
+routed ECO, passes 1, 2 and 3                   12:06        82 min
+partition views, one corner a session           13:28        7 min
+partition sign-off                              13:38        17 min
+top synthesis, floorplan, placement             13:55        7 min
+top tree                                        14:02        7 min
+top global route                                14:09        18 min
+top detailed route                              14:27        stopped at 14:45
+=============================================  ===========  ===========
+
+The partition's sign-off says SIGNOFF PASS (29 passed). Its final netlist and DEF are identical to
+the signed-off ones of run h (``md5sum``). The top's global route wrote a route guide identical
+to run q6's, and its scan chains report is identical too, so the committed flow reproduces run q6
+through global route on a clean checkout. The run was stopped in the top's detailed route: with
+it, pass q6j's ECO and pass q6i's sign-off, the machine ran out of memory, and the kernel ended
+pass q6j's first attempt. Not run in this clone: the top's route, ECO and sign-off, and every
+own check. The stages that remain take about four hours beyond the ones above (detailed route
+83 minutes and ECO pass about 170 minutes on run q6, the top's sign-off about 60 minutes), so
+``make signoff`` of both levels takes longer than one working session and is resumed from its
+saved stages.

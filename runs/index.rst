@@ -68,6 +68,8 @@ q6e, top ECO               top     ECO route (4)    -243.9     -50.6 (4)     -38
 q6f, top ECO               top     sign-off (21)    -86.5      -0.57         -114(FF)  2      n/a           all nets routed; LVS, DRC clean
 q6g, top ECO test          top     global route     n/a        n/a           n/a       n/a    none          wires removed first; guides local
 q6h, top ECO               top     ECO route        -12.3(17)  n/a           n/a       3      n/a           be57f63; not ended, stopped
+q6i, top ECO               top     sign-off (22)    +5.1       0.00          -3.8(FF)  1      n/a           q6h rerun; guides local
+rel1, make signoff         both    top route (23)   n/a        n/a           n/a       n/a    none          clean clone of d45e074
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -93,5 +95,10 @@ finished iteration (13th for q4e, first for q5e). (18) whole sign-off run before
 the router's count. (19) the router's count, 0 from iteration 16 on; the ECO's probe finds one wire on a partition's
 supply strap that the router does not report. (20) the flow's extraction after the pass's route, before its SLVT
 swap; the router's count at its iteration 8; touched nets detoured (``top_place.rst``). (21) whole sign-off run; DRC is
-sign-off's routing count; the detours of the touched nets remain, from the pass's global route.
+sign-off's routing count; the detours of the touched nets remain, from the pass's global route. (22) whole sign-off run;
+flat timing reads -45.5 ps of setup at SS on pilot paths into the east column's partitions
+(``top_place.rst``, the partitions' input slews). (23) ``make signoff`` in a clean clone: the
+partition's steps and its sign-off (SIGNOFF PASS, the same netlist and DEF as run h's), and the
+top to its global route, whose guides are run q6's exactly; stopped in the top's detailed route to
+give its memory to pass q6j.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

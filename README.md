@@ -9,21 +9,21 @@ on ASAP7 for 1.1 GHz at the slow corner, as eight identical hardened carrier par
 the reorder buffer (`fakeregfile_128x64`) and the register port. The memory release withdraws
 `fakeram_256x128`, so every 256 x 128 array is a pair of 256 x 64 macros.
 
-![routed partition](runs/images/upe_carrier_routed.png)
+![routed top](runs/images/shrimp_upe_routed.png)
 
 The design is **not signed off as a whole**. The partition `upe_carrier` is: its whole sign-off
-run on the changed RTL says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c, and
-the committed ECO script gives the same partition, `runs/clean_signoff.rst`). The top `shrimp_upe`
-is routed and through its ECO pass (pass q6f of run q6, commit dfd3f60 on 14 threads,
-`runs/top_place.rst`). Its whole sign-off run passes 23 groups, among them DRC, LVS, the power
-grid and the static drop (1.43% on VDD, 1.54% on VSS against 1.7%), but it misses setup by 86.5 ps
-at SS and hold by 114.2 ps at FF, with 55 slew pins at SS, 121.4 ps of clock slew at one register
-and 2 routing spacing markers. Most of these misses sit on nets that the ECO pass's global route
-took far out of their way, because it counted the kept wires of the other nets as used tracks.
-Commit be57f63 removes every wire before that route, which keeps the guides local in a
-global-route test, and its ECO pass has not been through sign-off. The misses stand in
-`signoff/pending` with their figures, causes and attempts. The routed top of pass q6f is
-`runs/images/shrimp_upe_routed.png` (`flow/image.tcl` on its published database).
+run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c), and a `make signoff`
+in a clean clone of d45e074 rebuilt it to the same netlist and DEF and passed again (run rel1).
+The top `shrimp_upe` is routed and through its ECO pass (pass q6i of run q6, commit be57f63 on 14
+threads, `runs/top_place.rst`). Its whole sign-off run passes 25 groups, DRC, LVS, setup at
+every corner (+5.1 ps at SS), clock slew, port skew, the grid and the static drop among them, and
+leaves open hold by 3.8 ps at FF on 12 endpoints, 19 slew pins at SS and 44 at FF, each within
+35 ps of the limit, and one M3 spacing marker beside the keep-out. The project's flat timing, which reads the partitions'
+own netlists and parasitics, misses setup by 45.5 ps at SS on pilot paths into the east column's
+partitions, because the top brings up to 189 ps of slew to partition pins whose Liberty view
+assumes 12.6 ps. Each miss stands in `signoff/pending` with its figure, cause and attempts. The
+picture is the routed top of pass q6i (`make images`, `flow/image.tcl`); the partition's is
+`runs/images/upe_carrier_routed.png`.
 
 ## Targets and measured results
 
@@ -33,31 +33,31 @@ whole run in `build/signoff/upe_carrier` and recorded in `runs/signoff.csv` by
 `signoff run --record` (`runs/partition_closure.rst`). "routed" is the routed pass of both levels
 on the frozen RTL (`runs/routed_pass.rst`). "q3" is the top on the changed RTL, routed by the
 committed flow of b4ccfb4 on 14 threads and signed off before its ECO pass in a scratch clone
-(`runs/top_place.rst`); "q4" is the next top run (commits 6e91e4e to a5381d3), its detailed route ended at iteration 25, judged before any ECO pass by sign-off's clocks, slack, electrical, routing, LVS, grid and drop groups in a scratch clone of 20c59fa; "q5" is the top routed by the committed flow of 8317335 on 8 threads and signed off as one whole run before any ECO pass in a scratch clone of that commit; "q6f" is run q6 with the ECO pass of dfd3f60 on 14 threads, signed off as one whole run in a scratch clone of f3b5184, its figures recorded in `runs/signoff.csv`; "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
+(`runs/top_place.rst`); "q4" is the next top run (commits 6e91e4e to a5381d3), its detailed route ended at iteration 25, judged before any ECO pass by sign-off's clocks, slack, electrical, routing, LVS, grid and drop groups in a scratch clone of 20c59fa; "q5" is the top routed by the committed flow of 8317335 on 8 threads and signed off as one whole run before any ECO pass in a scratch clone of that commit; "q6f" is run q6 with the ECO pass of dfd3f60 on 14 threads, signed off as one whole run in a scratch clone of f3b5184; "q6i" is run q6 with the ECO pass of be57f63 on 14 threads, signed off as one whole run in a scratch clone of d45e074, its figures recorded in `runs/signoff.csv`; "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
 derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, after its ECO pass: setup -86.5 ps at SS (19 endpoints), hold -102.6 ps at SS and -114.2 ps at FF (107 endpoints), most of it on nets detoured by the pass's global route; flat timing of both levels the same figures. Before any ECO pass (q5): setup -25.7 ps, hold -30.7 ps at FF | h; q6f; q5 |
-| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-102.6 ps at SS, -114.2 ps at FF) | h; q6f |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, after its ECO pass: setup +5.1 ps at SS and met at every corner, hold -3.8 ps at FF (12 endpoints); flat timing of both levels -45.5 ps setup at SS on pilot paths into the east column's partitions, -3.8 ps hold at FF | h; q6i |
+| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-3.8 ps at FF) | h; q6i |
 | register port clock | 200 MHz asynchronous | its paths meet in t4 after the tree (placement parasitics) | t4 |
 | uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; sdc, constrained and exceptions pass on the partition; partition port skew 27.0 ps | h |
 | throughput | 2000 REs per 1000 cycles a partition | 2000 | h, partition sign-off (bench) |
-| pilot to write-back latency | at most 9 cycles | 9; over the workload run 31,493 beats in 7 cycles, 1,489 in 8 and 210 in 9, the same on the RTL and on the partition's synthesized and final netlists (`make latency-table`) | h, partition sign-off (bench, gatesim) |
+| pilot to write-back latency | at most 9 cycles | 9; over the workload run 31,493 beats in 7 cycles, 1,489 in 8 and 210 in 9, the same on the RTL and on the partition's synthesized and final netlists, and on the top's final netlist (`make latency-table`) | h, partition sign-off (bench, gatesim); q6i, top sign-off (gatesim) |
 | register-port rate for load-state rewrites | 16,384 context writes a 0.5 ms slot | a posted write measured at 25.1 ns by the bench, about 20,000 a slot | h, partition sign-off (bench) |
-| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 4.93% of 38,022 cells, flat 13.92% of 270,414 (`make check-vt-share`) | h; q6f |
+| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 4.28% of 38,022 cells, flat 13.83% of 270,414 (`make check-vt-share`) | h; q6i |
 | outline | 2:1 at 53% starting utilization | 489.24 x 244.62 um, 53.0% flat (fixed at freeze); partition 202.752 x 54.576 um | freeze; h |
 | keep-out | about 6% of the outline, east edge | 6.03%, centred on the east edge, blocked on M1 to M7 | routed |
 | channels between partitions | at most 10 um | 7.97 to 9.79 um between the partitions' outlines (8.016 um between rows since the M6 grid origins); the top also routes across the partitions in their free M6 tracks | routed; q3 |
 | pin edges | pilot west; results, gains north; register port south | 0 pins off their edge | routed |
 | layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6 (routing check passes); the top's routed wires on M2 to M7 | h; q3 |
-| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top 1.43% on VDD and 1.54% on VSS in sign-off's drop analysis of the routed top at its power of 262.7 mW (the grid alone on the routed pass's database: 1.42% and 1.52%, `runs/top_grid.rst`) | h; q6f |
-| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`) skew 472.8 ps over all of its registers and insertion up to 814.2 ps at SS; sign-off's port skew passes at every corner (q4: 27.7 ps at SS against 45.5 ps; q3: 82.3 ps), clock slew 121.4 ps at TT at `u_regs.read_return`, on a leaf net that the ECO pass's route lengthened from 76 to 230 um, against 60 ps | h; q4; q6f |
+| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top 1.43% on VDD and 1.54% on VSS in sign-off's drop analysis of the routed top at its power of 262.6 mW (the grid alone on the routed pass's database: 1.42% and 1.52%, `runs/top_grid.rst`) | h; q6i |
+| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`) skew 473.2 ps over all of its registers and insertion 342.8 to 816.0 ps at SS; sign-off's port skew 21.5 ps at SS against 45.5 ps, and its clock slew 37.4 ps at TT against 60 ps | h; q6i |
 | size | about 27,000 cells a partition, 16,000 at the top | 27,465 a partition and 23,885 at the top (with the link slices and the write-back slice) at synthesis | h; t6 |
-| power | (not a target) | partition 30.95 mW; top 262.7 mW in sign-off's power figure of the routed top, which counts each partition with the 30.95 mW of its own run (q3: 14.96 mW without them) | h; q6f |
-| RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO pass | h; q6f |
-| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6f |
-| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 43 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6f; q3 |
+| power | (not a target) | partition 30.95 mW; top 262.6 mW in sign-off's power figure of the routed top, which counts each partition with the 30.95 mW of its own run (q3: 14.96 mW without them) | h; q6i |
+| RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO pass | h; q6i |
+| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6i |
+| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 49 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6i; q3 |
 | mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value | h, partition sign-off |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches | h, partition sign-off |
 
@@ -84,7 +84,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 |---|---|
 | `make` | builds both levels to GDS and publishes results and views under `build/upe_carrier` and `build/shrimp_upe` (netlists, database, GDS, SPEF, SDC, the partition's LEF and Liberty at slow, typical and fast, each written in a session of its own) |
 | `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow; while the top does not route, its step and every step that needs it fail and the partition's steps still run |
-| `make ci` | the test command (23 minutes in a clean clone of 2897d2c with an empty HOME on 8 cores, 24 minutes for fd28b47 beside a detailed route and 25 minutes for 1b438b1 beside the top's ECO pass, 14 of 14 steps passing, 11 to 12 minutes of them the top's bench): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
+| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (24 minutes for 07fe633 in a clean clone with an empty HOME, beside the top's ECO route and a partition flow at a load of about 25 on 15 cores, 14 of 14 steps passing, the lanes 1,130 s and 1,437 s; in one lane, 23 minutes for 2897d2c on a quiet machine): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
 | `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs one such pass on the routed top, and the top's results are published from it |
@@ -111,71 +111,25 @@ and for sign-off. `build/` holds every generated file and is not committed.
 
 ## Status
 
-What was run on the changed RTL, and what is open (`signoff/pending` holds each miss with its
-figure and attempts):
+What is closed and what is open (`signoff/pending` holds each miss with its figure and attempts,
+and `runs/` the record of every run that decided something):
 
-- Partition (run h): synthesis to GDS in about 55 minutes on 8 threads, then three routed ECO
-  passes, each keeping every untouched wire. They give RAM clock pins a copy of their leaf buffer,
-  move input buffers beside their pins with repeaters to far loads, swap setup-critical gates to
-  SLVT, fix hold and slew, and, in the third pass, move the reset synchronizer from the east edge
-  towards `pilot_ready`. The whole sign-off run says SIGNOFF PASS with 1.7 ps of setup margin at
-  SS. The partition's own checks (scan shift through its four chains, SLVT share, clock tree,
-  floorplan, withdrawn macro) pass on its results, and each fails on its bad input. Nine ECOs led
-  there; each and its cause is in `runs/partition_closure.rst`.
-- Top: the finalizer's write-back and the carrier enables are registered across the keep-out
-  (64ea306). Its global route ends without overflow since the partition's view leaves the
-  partition's free M6 tracks to the top, carrier 2's row slices stand in the middle row channel and
-  the clock nets take the default rule (bf43201 to c485c7a). The detailed route of run o2n then
-  stalled at about 19,000 violations, in the corridor beside the keep-out, which the placer had
-  filled to 73 to 78% with T_N's and T_S's logic, and on M6 over the partitions of rows 1 to 3,
-  which stood off the top's M6 tracks. With the corridor and the east channels limited to 35% during
-  global placement and the partitions' origins on the M6 grid (63e167f), run q3 routed to three
-  markers. Its first sign-off is recorded in `runs/top_place.rst`. The top's ECO pass, which adds
-  hold cells, SLVT swaps and slew buffers and keeps every untouched wire, stopped twice in its
-  detailed route on pins without access points (DRT-1231); it now removes the wires of the nets
-  that the router names, and of the neighbours of its new cells, and its route ends at iteration 40.
-- Run q4 takes run q3's misses at their causes (6e91e4e to a5381d3): port registers brought to
-  the mean clock arrival after the tree, the write-back slice in a box of its own, routing
-  obstructions over the partitions' M6 supply straps, and a setup repair to 40 ps before the stock
-  repair. Before any ECO pass, sign-off's port skew passes (27.7 ps at SS, from 82.3 ps), setup is
-  -40.6 ps (from -65.6 ps) and the write-back slice's clock slew is within the limit. The short on
-  a partition's VDD strap is back at the same place despite the obstruction, 12 router markers
-  stand at the keep-out's edge, 162 pins miss the slew limit and the trunk buffers' supplies were
-  still unconnected (fixed in a5381d3). Its ECO pass has not run (`runs/top_place.rst`).
-- Run q5 (8317335) widens the keep-out's routing blockage by 0.2 um across each layer's tracks,
-  which clears the markers along its west edge, and gives the ECO three rules: nets with wires on
-  routing obstructions are routed again, registers on branch nets of the tree move to a leaf
-  buffer, and the trunk buffers' supplies are connected. Its whole sign-off run before any ECO
-  pass passes 20 groups, the grid and the drop included, and leaves slack, slew, clock slew, the
-  strap short and the corner's markers open (`runs/top_place.rst`). The ECO pass did not converge on
-  run q4 and did not end on run q5 in the session. Run q6 (`CORNER_BOX`) limits placement at the
-  keep-out's north-west corner and halves the cells there after the tree; its detailed route
-  ends at iteration 16 with no marker (run q5: 13 at iteration 25).
-- The ECO pass of run q6 converged for the first time (pass q6e, 8 iterations with the other
-  wires kept), but its touched nets detoured by up to 428 um and two registers moved to far leaf
-  buffers (-243.9 ps setup, -387.7 ps hold). Pass q6f (dfd3f60) moves a register only to the
-  nearest leaf within 25 um and routes every net again; its whole sign-off run finds no DRC or LVS
-  error and leaves slack, slew, one clock-slew pin and 2 spacing markers open, on nets that the
-  pass's global route still detoured. Its own checks: SLVT share, withdrawn macro, clock tree and
-  the scan shift simulation through all 36 chains pass; flat timing fails (-86.5 ps setup,
-  -102.6 ps hold at SS, -114.2 ps at FF), and the floorplan check fails on the flat starting
-  utilization alone (54.6% against 53%). The ECO pass of be57f63 removes every wire before its
-  global route (`runs/top_place.rst`).
-- The own checks on run q5 before any ECO pass: the SLVT share (4.34% at the top, 13.85% flat),
-  the withdrawn-macro check, the clock-tree report and the scan shift simulation through all 36
-  chains pass; flat timing fails (-42.8 ps setup, -22.1 ps hold at SS, -30.7 ps at FF), and the
-  floorplan check fails on the flat starting utilization alone (54.6% against 53%).
-- The own checks on run q4 before any ECO pass: the SLVT share (4.34% at the top, 13.85% flat),
-  the withdrawn-macro check and the clock-tree report pass; flat timing fails (-40.6 ps setup and
-  -22.0 ps hold at SS; run q3 -86.5 and -26.8 ps). The floorplan check passes every item but the flat starting utilization,
-  54.6% on the changed RTL's synthesis against the 53% at which the outline was fixed at freeze.
-  The top's scan shift simulation through all 36 chains passes on run q3 (2,038 pattern bits,
-  33 minutes in Icarus) and was not run on run q4.
-- A `make signoff` in a fresh clone of 41760fb rebuilt the partition to the same final netlist
-  and Liberty views as the signed-off one, and was stopped while the top's global route was still
-  iterating after 85 minutes (`runs/clean_signoff.rst`).
-- Release 1.0 and the top's hand-off views wait for a signed-off top, or for the best ECO pass's result. `make handoff HANDOFF_LEVELS=upe_carrier`
-  gathers the partition's views with their checksums.
+- Partition: closed. The whole sign-off run says SIGNOFF PASS with 1.7 ps of setup margin at SS,
+  and its own checks (scan shift through its four chains, SLVT share, clock tree, floorplan,
+  withdrawn macro) pass, each failing on its bad input (`runs/partition_closure.rst`).
+- Top: routed, one ECO pass (pass q6i). Its remaining sign-off misses are a few ps of hold at FF,
+  19 slew pins and one spacing marker; a second ECO pass on its result (pass q6j), which keeps
+  every other wire and moves no register, is running. The top's own checks: SLVT share, withdrawn
+  macro, clock tree, the latency table and the scan shift simulation through all 36 chains pass;
+  flat timing fails (-45.5 ps setup at SS, -3.8 ps hold at FF) and the floorplan check fails on the
+  flat starting utilization alone (54.6% against 53%, the outline being fixed at freeze).
+- The flat setup miss needs a slew budget on the partitions' input pins in the top's constraints,
+  and so a new run of the top from synthesis, which was not run.
+- `make signoff` from a clean clone (run rel1 of d45e074) reproduces the partition and the top's
+  global route of run q6 exactly; it was stopped in the top's detailed route, since the top's
+  route and ECO take longer than one session (`runs/clean_signoff.rst`).
+- Release 1.0 and the top's hand-off views wait for a `make signoff` of the release commit.
+  `make handoff HANDOFF_LEVELS=upe_carrier` gathers the partition's views with their checksums.
 - Two cases of the second plan review are settled by the two load-state banks and the software
   rules of the interface specification; `doc/design_review.rst` lists the cases and the
   weaknesses that remain.
