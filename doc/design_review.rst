@@ -263,8 +263,16 @@ Weaknesses found since the reviews, and not fixed:
   run q6 (pass q6e) it converged but its touched nets detoured by up to 428 um. The pass now routes
   every net again (about 110 minutes on 14 threads), and in pass q6f the touched nets still
   detoured, because the pass's global route counted the kept wires as used tracks. Removing every
-  wire before that route keeps the guides local in a global-route test (q6g); the pass with that
-  order (q6h) has not been through sign-off, so its timing is not shown.
+  wire before that route keeps the guides local (q6g), and the pass with that order (q6i) meets
+  setup at every corner in sign-off. Routing every net again takes about 110 minutes, and the
+  second route of the net on the strap two more full sweeps of the die.
+- The partition's Liberty views take their input constraints at an ideal slew, and the top of
+  run q6 brings up to 224 ps to partition pins. The top's sign-off, which reads the views, does
+  not see it; flat timing reads -44.8 ps on pilot paths into the east column's partitions
+  (pass q6j). The views now carry a 40 ps limit on their data inputs, tested to global route
+  (run q7), and a routed top with it has not been signed off.
+- The top's second ECO pass keeps every other wire, whose global route can still detour the
+  nets that it touches; in pass q6j it touched 263 nets and its route ended with no violation.
 - The port registers are brought to the mean clock arrival by delay buffers at their clock pins,
   measured on placement parasitics after the tree. Routing moves them again, and nothing corrects
   that afterwards.

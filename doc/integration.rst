@@ -244,7 +244,7 @@ other ports                0.600 ns         2.3 ns
 ``rst_n``                  0.364 ns bound   4.0 ns bound
 =========================  ===============  ==============
 
-The Liberty and LEF views of both levels are written by ``flow/abstract.tcl`` from the routed database and its SPEF, with the clocks propagated and a source latency of 0, in one OpenROAD session for each corner. With several corners loaded, every view would take the slow clock-to-output. The port driver is left out while the views are written, because ``write_timing_model`` would add it to every arc (about 25 ps), and the chip's own cells drive these pins. The top was built on the partition's views, so its Liberty carries the partitions as they appear in theirs. ``write_abstract_lef -bloat_occupied_layers`` turns every layer that holds a shape into one obstruction over the whole outline, so the top's LEF obstructs M1 to M9 across its whole area, the keep-out included. The partition's LEF obstructs M1 to M5 in the same way, but on M6 it obstructs only the partition's own metal, shape by shape (``ABSTRACT_OPEN_LAYERS``), so that the top can route across the partition in the free M6 tracks. A tool that reads the partition's LEF must take its M6 obstructions as they stand. The OpenROAD global router merges all obstructions of a block on one layer into their bounding box, so the top's flow takes the partition as a cell while the global router runs (``flow/hooks/fastroute.tcl``).
+The Liberty and LEF views of both levels are written by ``flow/abstract.tcl`` from the routed database and its SPEF, with the clocks propagated and a source latency of 0, in one OpenROAD session for each corner. With several corners loaded, every view would take the slow clock-to-output. The port driver is left out while the views are written, because ``write_timing_model`` would add it to every arc (about 25 ps), and the chip's own cells drive these pins. The input constraints are therefore scalars taken at an ideal slew, and each data input of the partition's views carries a ``max_transition`` of 40 ps (``ABSTRACT_INPUT_MAX_TRANSITION``), which the top must meet: at 189 ps on a pilot pin the flat path into the partition's ingress register ended 53 ps short of the view's figure (project record "Top placement, buffering and clock trunk", section The partitions' input slews). A top that is built on views without the limit, as the routed top of pass q6j is, must be checked by flat timing. The top was built on the partition's views, so its Liberty carries the partitions as they appear in theirs. ``write_abstract_lef -bloat_occupied_layers`` turns every layer that holds a shape into one obstruction over the whole outline, so the top's LEF obstructs M1 to M9 across its whole area, the keep-out included. The partition's LEF obstructs M1 to M5 in the same way, but on M6 it obstructs only the partition's own metal, shape by shape (``ABSTRACT_OPEN_LAYERS``), so that the top can route across the partition in the free M6 tracks. A tool that reads the partition's LEF must take its M6 obstructions as they stand. The OpenROAD global router merges all obstructions of a block on one layer into their bounding box, so the top's flow takes the partition as a cell while the global router runs (``flow/hooks/fastroute.tcl``).
 
 Power
 -----

@@ -25,8 +25,44 @@ if { $::clock_tree_built } {
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
+
+# The view's input constraints are scalars, taken at the ideal slew of an
+# undriven port. At the top, 189 ps at a pilot pin made the first cell behind
+# it about 35 ps slower than the view assumed, so every data input carries a
+# max_transition that the top's repair has to meet.
+if { [info exists ::env(ABSTRACT_INPUT_MAX_TRANSITION)] } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set stream [open $lib]
+  set lines [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  if { ![regexp {time_unit\s*:\s*"1ps"} [join $lines "\n"]] } {
+    error "abstract: $lib is not in ps"
+  }
+  set stream [open $lib w]
+  set pin ""
+  set limited 0
+  foreach line $lines {
+    puts $stream $line
+    if { [regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "" && $pin ni $clock_ports } {
+      puts $stream "${indent}max_transition : $::env(ABSTRACT_INPUT_MAX_TRANSITION);"
+      incr limited
+    }
+    set pin ""
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  }
+  close $stream
+  if { $limited == 0 } {
+    error "abstract: no input pin in $lib"
+  }
+  puts "abstract: $limited input pins limited to $::env(ABSTRACT_INPUT_MAX_TRANSITION) ps of slew"
+}
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 
 # The top's horizontal wires need more tracks than its channels hold, so the

@@ -41,4 +41,7 @@ export ACCUM_LOOP_MARGIN = 60
 export MAX_ROUTING_LAYER = M6
 # the top routes across the partition in its free M6 tracks
 export ABSTRACT_OPEN_LAYERS = M6
+# slew limit (ps) on the views' data inputs, whose constraints are taken at an
+# ideal slew, so that the top buffers its long nets to them
+export ABSTRACT_INPUT_MAX_TRANSITION = 40
 export ROUTING_LAYER_ADJUSTMENT = 0.10
