@@ -3,7 +3,7 @@ Shrimp-UPE integration notes
 
 Shrimp-UPE is delivered to chip integration as one hard block, ``shrimp_upe``, of 489.24 x 244.62 um on ASAP7. It contains eight placed copies of the hardened carrier partition ``upe_carrier``, with six ``fakeram_256x64`` macros in each, and one ``fakeregfile_128x64`` at the top. Its ports, streams and registers are defined in the Shrimp-UPE interface specification, and its function in the Shrimp-UPE specification.
 
-The block is not signed off as a whole. The partition ``upe_carrier`` is signed off on the changed RTL: its whole sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c, project record "Partition closure: accumulate loop and routed ECO"), and ``make`` publishes it under ``build/upe_carrier``. The top ``shrimp_upe`` is routed on the changed RTL (65-bit pilot beat, link slices, write-back slice, denser M8 and M9 grid) but not signed off, so no top views of that RTL are released, and ``make handoff HANDOFF_LEVELS=upe_carrier`` gathers the partition's views alone. Each miss stands in ``signoff/pending`` with its figure.
+The block is not signed off as a whole. The partition ``upe_carrier`` is signed off on the changed RTL: its whole sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c, project record "Partition closure: accumulate loop and routed ECO"), and ``make`` publishes it under ``build/upe_carrier``. The top ``shrimp_upe`` passes the sign-off command (pass q6j of run q6), but the project's flat timing of both levels misses setup on pilot paths, so no top views of that RTL are released, and ``make handoff HANDOFF_LEVELS=upe_carrier`` gathers the partition's views alone. Each miss stands in ``signoff/pending`` with its figure.
 
 Top figures below that come from the routed pass on the frozen RTL (top of commit 2618a7d, project record "Routed pass of both levels") are marked *(routed pass)*. Where the changed RTL alters them, this document gives the design as the specification fixes it and marks the figure *(final run)*. Such a figure has not been measured.
 
@@ -356,7 +356,7 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- The top of the changed RTL is routed and has been through its ECO pass (pass q6f of run q6), but it is not signed off. Sign-off of pass q6f finds no DRC or LVS error, and its port skew, power grid and static drop pass. It misses setup by 86.5 ps at SS and hold by 114.2 ps at FF, has 55 pins over the slew limit at SS, one register with 121.4 ps of clock slew and 2 routing spacing markers at u_carrier6's edge, most of it on nets that the ECO's global route took out of their way. Run q5 before any ECO pass missed setup by 25.7 ps and hold by 30.7 ps. The top's views are therefore not released.
+- The top of the changed RTL is routed and through its two ECO passes (passes q6i and q6j of run q6), and its whole sign-off run says SIGNOFF PASS: setup +5.1 ps at SS, hold +8.3 ps at FF, no slew or routing miss, DRC and LVS clean. Flat timing of both levels misses setup by 44.8 ps at SS on pilot paths into the east column's partitions, where the top brings up to 189 ps of slew to partition pins whose views assume an ideal slew (see Port budgets and timing views). The views now limit that slew, and the top has not been routed on them, so the top's views are not released.
 - The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
 - The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.

@@ -711,7 +711,7 @@ Flops and clock buffers are LVT. SLVT is used for timing repair up to 28% of the
 
 The partition's routed ECO (``flow/eco.tcl`` and ``flow/eco_swap.tcl``, run twice, the second time on the first's extraction) closes its last setup misses by swapping the combinational gates of paths under a 5 ps margin at the slow corner to their SLVT twins, which have the same layout, once before its detailed route and once on its extraction, and keeps the level's SLVT share under 27%. It also moves each RAM clock pin that shares a register leaf, with the registers nearer to it than to the leaf buffer, to a copy of that leaf buffer driven by the same net, so that the leaf's load and wire stay within the 60 ps clock slew limit at TT.
 
-The same scripts serve the top, with three rules that only the top's configuration sets. At the top every signal and clock wire is removed before the ECO's global route, and every net is routed again on its guides. With the other nets' wires kept, the global router counts them as used tracks in the full channels and sends the touched nets far out of their way (58 nets by more than 100 um in run q6f), and the detailed router cannot converge around the kept wires either (runs q4 and q5). The ECO also routes again every net with a wire on a routing obstruction (Floorplan), before its route and once more after it, because the detailed router leaves such a wire on a partition's supply strap without reporting it. It moves a register that hangs on a branch net of the tree to the nearest leaf buffer on that net, within 25 um, because the register then sees the slew at the far end of the branch's wire (``u_arbiter.fired_before[6]`` in run q4, 103.7 ps at TT). ``global_connect`` passes over dont-touch instances, so the ECO lifts the mark around it, and the clock trunk buffers get their supply pins connected. The ECO's detailed route ends at iteration 40 (``ECO_ROUTE_END_ITERATION``), and at 25 at the top, as the top's own detailed route. The partition's ECO routes end in 7, and whatever the router leaves is counted by sign-off.
+The same scripts serve the top, with three rules that only the top's configuration sets. At the top every signal and clock wire is removed before the ECO's global route, and every net is routed again on its guides. With the other nets' wires kept, the global router counts them as used tracks in the full channels and sends the touched nets far out of their way (58 nets by more than 100 um in run q6f), and the detailed router cannot converge around the kept wires either (runs q4 and q5). The ECO also routes again every net with a wire on a routing obstruction (Floorplan), before its route and once more after it, because the detailed router leaves such a wire on a partition's supply strap without reporting it. It moves a register that hangs on a branch net of the tree to the nearest leaf buffer on that net, within 25 um, because the register then sees the slew at the far end of the branch's wire (``u_arbiter.fired_before[6]`` in run q4, 103.7 ps at TT). ``global_connect`` passes over dont-touch instances, so the ECO lifts the mark around it, and the clock trunk buffers get their supply pins connected. The ECO's detailed route ends at iteration 40 (``ECO_ROUTE_END_ITERATION``), and at 25 at the top, as the top's own detailed route. The partition's ECO routes end in 7, and whatever the router leaves is counted by sign-off. A second pass at the top works on the first's extracted result without these rules: it moves no register and keeps every wire that it does not touch, so it repairs the few ps of hold and the slew pins that the new wires of the first pass leave (pass q6j: 148 cells, 263 nets routed again, no violation at iteration 6).
 
 Floorplan
 ---------

@@ -70,7 +70,7 @@ q6g, top ECO test          top     global route     n/a        n/a           n/a
 q6h, top ECO               top     ECO route        -12.3(17)  n/a           n/a       3      n/a           be57f63; not ended, stopped
 q6i, top ECO               top     sign-off (22)    +5.1       0.00          -3.8(FF)  1      n/a           q6h rerun; guides local
 rel1, make signoff         both    top route (23)   n/a        n/a           n/a       n/a    none          clean clone of d45e074
-q6j, top ECO pass 2        top     sign-off (24)    +5.1       0.00          +10(FF)   0      n/a           741b2af; 148 cells added
+q6j, top ECO pass 2        top     sign-off (24)    +5.1       0.00          +8 (FF)   0      n/a           SIGNOFF PASS; 741b2af
 q7, top                    top     global route     -18.1(GR)  -0.04 (GR)    +2 (GR)   n/a    0 edges       input pins at most 34 ps
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
@@ -102,6 +102,6 @@ flat timing reads -45.5 ps of setup at SS on pilot paths into the east column's 
 (``top_place.rst``, the partitions' input slews). (23) ``make signoff`` in a clean clone: the
 partition's steps and its sign-off (SIGNOFF PASS, the same netlist and DEF as run h's), and the
 top to its global route, whose guides are run q6's exactly; stopped in the top's detailed route to
-give its memory to pass q6j. (24) whole sign-off run; flat timing reads -44.8 ps of
-setup at SS on the same pilot paths as pass q6i's.
+give its memory to pass q6j. (24) whole sign-off run, SIGNOFF PASS; flat timing reads
+-44.8 ps of setup at SS on the same pilot paths as pass q6i's.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

@@ -11,18 +11,21 @@ the reorder buffer (`fakeregfile_128x64`) and the register port. The memory rele
 
 ![routed top](runs/images/shrimp_upe_routed.png)
 
-The design is **not signed off as a whole**. The partition `upe_carrier` is: its whole sign-off
-run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c), and a `make signoff`
-in a clean clone of d45e074 rebuilt it to the same netlist and DEF and passed again (run rel1).
-The top `shrimp_upe` is routed and through its ECO pass (pass q6i of run q6, commit be57f63 on 14
-threads, `runs/top_place.rst`). Its whole sign-off run passes 25 groups, DRC, LVS, setup at
-every corner (+5.1 ps at SS), clock slew, port skew, the grid and the static drop among them, and
-leaves open hold by 3.8 ps at FF on 12 endpoints, 19 slew pins at SS and 44 at FF, each within
-35 ps of the limit, and one M3 spacing marker beside the keep-out. The project's flat timing, which reads the partitions'
-own netlists and parasitics, misses setup by 45.5 ps at SS on pilot paths into the east column's
-partitions, because the top brings up to 189 ps of slew to partition pins whose Liberty view
-assumes 12.6 ps. Each miss stands in `signoff/pending` with its figure, cause and attempts. The
-picture is the routed top of pass q6i (`make images`, `flow/image.tcl`); the partition's is
+The design is **not signed off as a whole**, though both levels now pass the sign-off command.
+The partition `upe_carrier` is closed: its whole sign-off run says SIGNOFF PASS (run h with three
+routed ECO passes, commit ecb945c), and a `make signoff` in a clean clone of d45e074 rebuilt it to
+the same netlist and DEF and passed again (run rel1). The top `shrimp_upe` is routed and through
+two ECO passes (run q6 with passes q6i and q6j, commit 741b2af's flow on 14 threads,
+`runs/top_place.rst`), and its whole sign-off run says SIGNOFF PASS with 29 groups passed: setup
++5.1 ps at SS, hold +8.3 ps at FF, no slew pin over the limit, no routing marker, DRC and LVS
+clean, drop 1.43% and 1.54% against 1.7%. Two of the project's own checks fail on it. Flat timing,
+which reads the partitions' own netlists and parasitics, misses setup by 44.8 ps at SS on pilot
+paths into the east column's partitions, because the top brings up to 189 ps of slew to partition
+pins whose Liberty view assumes an ideal slew; the views now limit their input slew (commit
+f1c48d9, tested to global route in run q7), and a routed top with them has not been run. The
+floorplan check fails on the flat starting utilization (54.6% against 53%, the outline fixed at
+freeze). Each miss stands in `signoff/pending` with its figure, cause and attempts. The picture is
+the routed top of pass q6j (`make images`, `flow/image.tcl`); the partition's is
 `runs/images/upe_carrier_routed.png`.
 
 ## Targets and measured results
@@ -33,31 +36,31 @@ whole run in `build/signoff/upe_carrier` and recorded in `runs/signoff.csv` by
 `signoff run --record` (`runs/partition_closure.rst`). "routed" is the routed pass of both levels
 on the frozen RTL (`runs/routed_pass.rst`). "q3" is the top on the changed RTL, routed by the
 committed flow of b4ccfb4 on 14 threads and signed off before its ECO pass in a scratch clone
-(`runs/top_place.rst`); "q4" is the next top run (commits 6e91e4e to a5381d3), its detailed route ended at iteration 25, judged before any ECO pass by sign-off's clocks, slack, electrical, routing, LVS, grid and drop groups in a scratch clone of 20c59fa; "q5" is the top routed by the committed flow of 8317335 on 8 threads and signed off as one whole run before any ECO pass in a scratch clone of that commit; "q6f" is run q6 with the ECO pass of dfd3f60 on 14 threads, signed off as one whole run in a scratch clone of f3b5184; "q6i" is run q6 with the ECO pass of be57f63 on 14 threads, signed off as one whole run in a scratch clone of d45e074, its figures recorded in `runs/signoff.csv`; "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
+(`runs/top_place.rst`); "q4" is the next top run (commits 6e91e4e to a5381d3), its detailed route ended at iteration 25, judged before any ECO pass by sign-off's clocks, slack, electrical, routing, LVS, grid and drop groups in a scratch clone of 20c59fa; "q5" is the top routed by the committed flow of 8317335 on 8 threads and signed off as one whole run before any ECO pass in a scratch clone of that commit; "q6f" is run q6 with the ECO pass of dfd3f60 on 14 threads, signed off as one whole run in a scratch clone of f3b5184; "q6i" is run q6 with the ECO pass of be57f63 on 14 threads, signed off as one whole run in a scratch clone of d45e074; "q6j" is pass q6i with the second ECO pass of 741b2af, signed off as one whole run (SIGNOFF PASS) in a scratch clone of b65258f, its figures recorded in `runs/signoff.csv`; "q7" is run q6's netlist on views with the input slew limit of f1c48d9, to global route; "t4" and "t6" are earlier top runs through the clock tree. Every slack rests on the SRAMs' typical-only views,
 derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, after its ECO pass: setup +5.1 ps at SS and met at every corner, hold -3.8 ps at FF (12 endpoints); flat timing of both levels -45.5 ps setup at SS on pilot paths into the east column's partitions, -3.8 ps hold at FF | h; q6i |
-| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup met, hold as in `func` (-3.8 ps at FF) | h; q6i |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, after its two ECO passes: setup +5.1 ps at SS and met at every corner, hold +14.4 ps at SS and +8.3 ps at FF, SIGNOFF PASS; flat timing of both levels -44.8 ps setup at SS on pilot paths into the east column's partitions (open), hold met | h; q6j |
+| scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup and hold met | h; q6j |
 | register port clock | 200 MHz asynchronous | its paths meet in t4 after the tree (placement parasitics) | t4 |
 | uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; sdc, constrained and exceptions pass on the partition; partition port skew 27.0 ps | h |
 | throughput | 2000 REs per 1000 cycles a partition | 2000 | h, partition sign-off (bench) |
-| pilot to write-back latency | at most 9 cycles | 9; over the workload run 31,493 beats in 7 cycles, 1,489 in 8 and 210 in 9, the same on the RTL and on the partition's synthesized and final netlists, and on the top's final netlist (`make latency-table`) | h, partition sign-off (bench, gatesim); q6i, top sign-off (gatesim) |
+| pilot to write-back latency | at most 9 cycles | 9; over the workload run 31,493 beats in 7 cycles, 1,489 in 8 and 210 in 9, the same on the RTL and on the partition's synthesized and final netlists, and on the top's final netlist (`make latency-table`) | h, partition sign-off (bench, gatesim); q6j, top sign-off (gatesim) |
 | register-port rate for load-state rewrites | 16,384 context writes a 0.5 ms slot | a posted write measured at 25.1 ns by the bench, about 20,000 a slot | h, partition sign-off (bench) |
-| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 4.28% of 38,022 cells, flat 13.83% of 270,414 (`make check-vt-share`) | h; q6i |
+| SLVT share | at most 28% of instances | partition 15.39% of 29,049 cells; top 4.26% of 38,170 cells, flat 13.82% of 270,562 (`make check-vt-share`) | h; q6j |
 | outline | 2:1 at 53% starting utilization | 489.24 x 244.62 um, 53.0% flat (fixed at freeze); partition 202.752 x 54.576 um | freeze; h |
 | keep-out | about 6% of the outline, east edge | 6.03%, centred on the east edge, blocked on M1 to M7 | routed |
 | channels between partitions | at most 10 um | 7.97 to 9.79 um between the partitions' outlines (8.016 um between rows since the M6 grid origins); the top also routes across the partitions in their free M6 tracks | routed; q3 |
 | pin edges | pilot west; results, gains north; register port south | 0 pins off their edge | routed |
 | layers | partitions M1 to M6, top to M7, M8 and M9 power | partition on M2 to M6 (routing check passes); the top's routed wires on M2 to M7 | h; q3 |
-| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top 1.43% on VDD and 1.54% on VSS in sign-off's drop analysis of the routed top at its power of 262.6 mW (the grid alone on the routed pass's database: 1.42% and 1.52%, `runs/top_grid.rst`) | h; q6i |
-| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`) skew 473.2 ps over all of its registers and insertion 342.8 to 816.0 ps at SS; sign-off's port skew 21.5 ps at SS against 45.5 ps, and its clock slew 37.4 ps at TT against 60 ps | h; q6i |
+| static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.61% on VDD (4.27 mV), fed where the top's M7 straps cross its M6 straps; top 1.43% on VDD and 1.54% on VSS in sign-off's drop analysis of the routed top at its power of 262.6 mW (the grid alone on the routed pass's database: 1.42% and 1.52%, `runs/top_grid.rst`) | h; q6j |
+| clock tree | (not a target) | partition skew 55.6 ps (sign-off); `make clock-tree-upe_carrier` reads 58.8 ps and an insertion of 317.0 to 375.8 ps at SS; top (`make clock-tree-shrimp_upe`) skew 473.3 ps over all of its registers and insertion 342.6 to 815.8 ps at SS; sign-off's port skew 23.4 ps at SS against 45.5 ps, and its clock slew 37.4 ps at TT against 60 ps | h; q6j |
 | size | about 27,000 cells a partition, 16,000 at the top | 27,465 a partition and 23,885 at the top (with the link slices and the write-back slice) at synthesis | h; t6 |
-| power | (not a target) | partition 30.95 mW; top 262.6 mW in sign-off's power figure of the routed top, which counts each partition with the 30.95 mW of its own run (q3: 14.96 mW without them) | h; q6i |
-| RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO pass | h; q6i |
-| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6i |
-| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 49 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6i; q3 |
+| power | (not a target) | partition 30.95 mW; top 262.6 mW in sign-off's power figure of the routed top, which counts each partition with the 30.95 mW of its own run (q3: 14.96 mW without them) | h; q6j |
+| RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO passes | h; q6j |
+| withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6j |
+| scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 29 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6j; q3 |
 | mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value | h, partition sign-off |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches | h, partition sign-off |
 
@@ -117,18 +120,22 @@ and `runs/` the record of every run that decided something):
 - Partition: closed. The whole sign-off run says SIGNOFF PASS with 1.7 ps of setup margin at SS,
   and its own checks (scan shift through its four chains, SLVT share, clock tree, floorplan,
   withdrawn macro) pass, each failing on its bad input (`runs/partition_closure.rst`).
-- Top: routed, one ECO pass (pass q6i). Its remaining sign-off misses are a few ps of hold at FF,
-  19 slew pins and one spacing marker; a second ECO pass on its result (pass q6j), which keeps
-  every other wire and moves no register, is running. The top's own checks: SLVT share, withdrawn
-  macro, clock tree, the latency table and the scan shift simulation through all 36 chains pass;
-  flat timing fails (-45.5 ps setup at SS, -3.8 ps hold at FF) and the floorplan check fails on the
-  flat starting utilization alone (54.6% against 53%, the outline being fixed at freeze).
-- The flat setup miss needs a slew budget on the partitions' input pins in the top's constraints,
-  and so a new run of the top from synthesis, which was not run.
+- Top: routed, two ECO passes (q6i routes every net again on local guides; q6j repairs the
+  few ps of hold and the slew pins that q6i's extraction shows and keeps every other wire). The
+  whole sign-off run of pass q6j says SIGNOFF PASS. Its own checks: SLVT share, withdrawn macro,
+  clock tree, the latency table and the scan shift simulation through all 36 chains pass; flat
+  timing fails (-44.8 ps setup at SS, hold met) and the floorplan check fails on the flat starting
+  utilization alone (54.6% against 53%, the outline being fixed at freeze).
+- The flat setup miss comes from the partition views' scalar input constraints. The views now
+  carry a 40 ps limit on their data inputs, which in run q7 brings every partition input to 34 ps
+  or less at global route, with -18.1 ps of setup left in the top's own logic there. Its route,
+  ECO passes and sign-off were not run. Since the views changed, `make` at this commit builds run
+  q7's top and not pass q6j's, which is the result of commit 741b2af's flow.
 - `make signoff` from a clean clone (run rel1 of d45e074) reproduces the partition and the top's
   global route of run q6 exactly; it was stopped in the top's detailed route, since the top's
   route and ECO take longer than one session (`runs/clean_signoff.rst`).
-- Release 1.0 and the top's hand-off views wait for a `make signoff` of the release commit.
+- Release 1.0 and the top's hand-off views wait for a `make signoff` of the release commit, which
+  at about eight hours for both levels runs over more than one session from its saved stages.
   `make handoff HANDOFF_LEVELS=upe_carrier` gathers the partition's views with their checksums.
 - Two cases of the second plan review are settled by the two load-state banks and the software
   rules of the interface specification; `doc/design_review.rst` lists the cases and the
