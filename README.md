@@ -136,7 +136,9 @@ and `runs/` the record of every run that decided something):
   route and ECO take longer than one session (`runs/clean_signoff.rst`).
 - Release 1.0 and the top's hand-off views wait for a `make signoff` of the release commit, which
   at about eight hours for both levels runs over more than one session from its saved stages.
-  `make handoff HANDOFF_LEVELS=upe_carrier` gathers the partition's views with their checksums.
+  `make handoff` gathered both levels' views from pass q6j's published results in a scratch
+  clone of b65258f (221 files with their SHA-256 sums); until the release, the top's views are
+  those of a top that flat timing does not pass.
 - Two cases of the second plan review are settled by the two load-state banks and the software
   rules of the interface specification; `doc/design_review.rst` lists the cases and the
   weaknesses that remain.
