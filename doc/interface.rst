@@ -663,6 +663,8 @@ Requests that meet
      - Independent. The write-back changes word 2 alone, and a run start reads words 0, 1 and 3.
    * - pipeline read and link access or readout read in one cycle
      - The pipeline's run-start read goes first. The other access waits for a free cycle, and no beat stalls.
+   * - posted writes and finalizer write-backs to a partition whose configuration pair run starts hold for many cycles
+     - Each waits on its link and lands once the pair has free cycles again, so none is lost and each changes only its own word. When the link and the core side's queue are full, the next write waits for its acknowledge.
    * - register read during readout, also with the readout link stalled
      - Served in a free cycle of the configuration pair. The data returns on ``cfg_rvalid``, which the readout link cannot block.
    * - two register requests
@@ -676,7 +678,7 @@ Requests that meet
    * - register request during a register-port reset
      - Not acknowledged. The host raises it again after the reset.
    * - ``CARRIER_ENABLE`` write during traffic
-     - An enable takes effect when the result head moves to the next slot, and the newly enabled carrier joins there. A disable takes effect in the head slot, at the position where the head stands, also when the head is waiting on that carrier. From there the head skips the carrier's positions whose records have not been granted, and the carrier's records are drained without output. A result whose record was granted before is still sent. The result stream therefore goes on without a core reset.
+     - An enable takes effect when the result head moves to the next slot, and the newly enabled carrier joins there. A disable takes effect in the head slot, at the position where the head stands, also when the head is waiting on that carrier. From there the head skips the carrier's positions whose records have not been granted, and the carrier's records are drained without output. A result whose record was granted before is still sent, in its place in the order. The result stream therefore goes on without a core reset.
    * - ``TARGET_POWER`` or ``KERNEL_THRESHOLD`` write during finalizing
      - A user whose finalizing starts after ``reg_ack`` uses the new value. A user in progress uses the old or the new value, and the order is free.
    * - write of 1 to a sticky bit and its event in one cycle

@@ -11,6 +11,11 @@ module upe_tb;
   localparam real POSTED_WRITE_LIMIT = 30.0;
   localparam int RESET_CYCLES = 4;
   localparam int MAX_ERRORS = 10;
+  localparam int BACKLOG_USERS = 20;
+  localparam int BACKLOG_WRITES = 16;
+  localparam int HOG_USER = 250;
+  localparam int RACE_TRIALS = 8;
+  localparam int RACE_FIRST_EDGE = 10;
   localparam real REG_PERIOD = 5.0;
 
   // Inputs change this long after the clock edge. Verilator lets an
@@ -67,6 +72,8 @@ module upe_tb;
   localparam int SWEEP = 3;
   localparam int MAP = 4;
   localparam int RESET = 5;
+  localparam int BACKLOG = 6;
+  localparam int RACE = 7;
 
   // pilot beat
   localparam int BEAT_BITS = 65;
@@ -597,7 +604,15 @@ module upe_tb;
       end
   end
 
+  // words taken outside a checked pass, for the directed steps
+  bit capture_outputs = 1'b0;
+  logic [63:0] captured_results[$];
+  logic [31:0] captured_gains[$];
+  realtime captured_gain_at[$];
+
   function automatic void take_result(logic [63:0] word);
+    if (capture_outputs)
+      captured_results.push_back(word);
     if (!watch_outputs)
       return;
     if (results_seen >= results_check.size())
@@ -610,6 +625,10 @@ module upe_tb;
   function automatic void take_gain(logic [31:0] word);
     int c;
     c = int'(word[31:29]);
+    if (capture_outputs) begin
+      captured_gains.push_back(word);
+      captured_gain_at.push_back($realtime);
+    end
     if (!watch_outputs)
       return;
     if (gains_seen[c] >= gains_check[c].size())
@@ -1645,6 +1664,292 @@ module upe_tb;
                       "context word 3 after the burst");
   endtask
 
+  // directed beats
+  function automatic logic [BEAT_BITS-1:0] srs_beat(int user);
+    logic [BEAT_BITS-1:0] data;
+    data = '0;
+    data[11:0] = 12'd100;
+    data[23:12] = 12'd50;
+    data[59:52] = 8'(user);
+    data[61] = 1'b1;
+    data[62] = 1'b1;
+    return data;
+  endfunction
+
+  function automatic logic [BEAT_BITS-1:0] run_start_beat(int user);
+    logic [BEAT_BITS-1:0] data;
+    data = '0;
+    data[47:0] = 48'h3a5_c21_7e9_14b;
+    data[59:52] = 8'(user);
+    data[60] = 1'b1;
+    data[61] = 1'b1;
+    return data;
+  endfunction
+
+  function automatic logic [BEAT_BITS-1:0] slot_end(logic [15:0] slot);
+    logic [BEAT_BITS-1:0] data;
+    data = '0;
+    data[15:0] = slot;
+    data[MARKER] = 1'b1;
+    return data;
+  endfunction
+
+  // One beat, offered from DRIVE_DELAY after an edge until it is accepted.
+  // pilot_valid stays high, so consecutive calls offer beats back to back.
+  task automatic offer(int c, logic [BEAT_BITS-1:0] data);
+    beat_data[c] = data;
+    beat_valid[c] = 1'b1;
+    do
+      @(posedge clk);
+    while (pilot_ready[c] !== 1'b1);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic offer_slot(int c, int users[$], logic [15:0] slot);
+    foreach (users[index])
+      offer(c, srs_beat(users[index]));
+    offer(c, slot_end(slot));
+    beat_valid[c] = 1'b0;
+  endtask
+
+  function automatic bit result_at(logic [63:0] word, logic [15:0] slot, int user, int c);
+    return word[6:0] == slot[6:0] && word[60:53] == 8'(user) && word[63:61] == 3'(c);
+  endfunction
+
+  task automatic wait_results(int count, string what);
+    longint started;
+    started = cycle;
+    while (captured_results.size() < count && cycle - started < 6000)
+      @(posedge clk);
+    if (captured_results.size() < count)
+      fail($sformatf("%s: %0d of %0d result words", what, captured_results.size(), count));
+  endtask
+
+  // cycles for which a register request has waited for its acknowledge
+  int request_age = 0;
+
+  always @(posedge reg_clk)
+    request_age <= reg_req && reg_ack !== 1'b1 ? request_age + 1 : 0;
+
+  // Run starts of one user in every cycle hold carrier c's configuration pair
+  // while the slot before is finalized. Posted writes to the carrier queue up
+  // behind them until the core side holds back an acknowledge, and the
+  // finalizer's write-backs of the users released then meet the full link.
+  // Every posted write and every write-back must land.
+  bit hog_stop = 1'b0;
+  bit backlog_seen = 1'b0;
+  int backlog_carriers[$] = '{3, 5, 7};
+
+  task automatic link_backlog(int c);
+    logic [31:0] value;
+    int outcome;
+    int users[$];
+    int posted;
+    int checked;
+    int settled;
+    realtime hog_start;
+    logic [15:0] slot;
+
+    apply_reset(CORE);
+    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+    write_register(CARRIER_ENABLE, 32'(1 << c));
+    for (int user = 0; user < BACKLOG_USERS; user++) begin
+      write_register(context_address(c, user, 2), 32'h0);
+      users.push_back(user);
+    end
+
+    // a slot of one-beat users, whose results are held at the port
+    slot = 16'h0e40 + 16'(c);
+    captured_results.delete();
+    captured_gains.delete();
+    captured_gain_at.delete();
+    capture_outputs = 1'b1;
+    result_enable = 1'b0;
+    offer(c, slot_end(slot - 16'd1));
+    offer_slot(c, users, slot);
+    do begin
+      settled = captured_gains.size();
+      repeat (200)
+        @(posedge clk);
+    end while (captured_gains.size() == 0 || captured_gains.size() != settled);
+
+    hog_stop = 1'b0;
+    backlog_seen = 1'b0;
+    posted = 0;
+    hog_start = $realtime;
+    fork
+      begin
+        while (!hog_stop)
+          offer(c, run_start_beat(HOG_USER));
+        beat_valid[c] = 1'b0;
+      end
+      begin
+        repeat (20)
+          @(posedge clk);
+        while (!backlog_seen && posted < BACKLOG_WRITES) begin
+          write_register(context_address(c, 224 + posted, 3), 32'h7c00_0000 | 32'(c << 12) | 32'(posted));
+          posted++;
+        end
+      end
+      begin
+        repeat (4000) begin
+          @(posedge clk);
+          if (request_age > 12)
+            break;
+        end
+        backlog_seen = 1'b1;
+        if (request_age <= 12)
+          fail($sformatf("carrier %0d: %0d posted writes behind run starts and no acknowledge held back", c, posted));
+        result_enable = 1'b1;
+        repeat (300)
+          @(posedge clk);
+        hog_stop = 1'b1;
+      end
+    join
+
+    wait_results(BACKLOG_USERS, $sformatf("carrier %0d backlog", c));
+    repeat (300)
+      @(posedge clk);
+    capture_outputs = 1'b0;
+    foreach (captured_results[index])
+      if (index >= BACKLOG_USERS || !result_at(captured_results[index], slot, index, c))
+        fail($sformatf("carrier %0d backlog: result word %0d is %h", c, index, captured_results[index]));
+
+    // word 2 holds what the result reports, for the users finalized during the backlog
+    checked = 0;
+    foreach (captured_gains[index]) begin
+      int user;
+      logic [63:0] result;
+      user = int'(captured_gains[index][28:21]);
+      if (captured_gain_at[index] < hog_start || user >= captured_results.size())
+        continue;
+      result = captured_results[user];
+      expect_register(context_address(c, user, 2), {19'h0, 1'b0, result[50:47], result[46:39]},
+                      $sformatf("carrier %0d backlog: word 2 written back for user %0d", c, user));
+      checked++;
+    end
+    for (int index = 0; index < posted; index++)
+      expect_register(context_address(c, 224 + index, 3), 32'h7c00_0000 | 32'(c << 12) | 32'(index),
+                      $sformatf("carrier %0d backlog: posted write %0d", c, index));
+    $display("bench: carrier %0d: %0d posted writes and %0d write-backs behind run starts, checked after the backlog",
+             c, posted, checked);
+    if (checked < 2)
+      fail($sformatf("carrier %0d backlog: only %0d write-backs met the backlog", c, checked));
+    apply_reset(CORE);
+  endtask
+
+  // Carrier 0 is disabled while the result head waits at its user 0, once a
+  // slot, with its slot marker one cycle later each time against the write.
+  // Up to some offset the grant comes first and the result is sent, after it
+  // the position is skipped. Either way the slot's words stay in order.
+  int lead_users[$] = '{0};
+  int follow_users[$] = '{0, 255};
+
+  // positions 0 (user 0 of carrier 0), 1 (user 0 of carrier 1) and 2 (user 255 of carrier 1)
+  task automatic check_race_slot(logic [15:0] slot, bit granted);
+    int expected;
+    int position;
+    expected = granted ? 3 : 2;
+    wait_results(expected, $sformatf("disable race, slot %h", slot));
+    repeat (100)
+      @(posedge clk);
+    if (captured_results.size() != expected)
+      fail($sformatf("disable race, slot %h: %0d result words, expected %0d", slot, captured_results.size(), expected));
+    foreach (captured_results[index]) begin
+      position = index + (granted ? 0 : 1);
+      if (!result_at(captured_results[index], slot, position == 2 ? 255 : 0, position == 0 ? 0 : 1))
+        fail($sformatf("disable race, slot %h: result word %0d is %h", slot, index, captured_results[index]));
+    end
+  endtask
+
+  task automatic disable_race();
+    logic [31:0] value;
+    int outcome;
+    bit granted;
+    bit on_time;
+    int boundary;
+    logic [15:0] slot;
+
+    apply_reset(CORE);
+    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+    write_register(CARRIER_ENABLE, 32'h03);
+    for (int c = 0; c < 2; c++) begin
+      write_register(context_address(c, 0, 2), 32'h0);
+      write_register(context_address(c, 255, 2), 32'h0);
+    end
+    slot = 16'h0e21;
+    captured_results.delete();
+    capture_outputs = 1'b1;
+    fork
+      begin
+        offer(0, slot_end(slot - 16'd1));
+        offer_slot(0, lead_users, slot);
+      end
+      begin
+        offer(1, slot_end(slot - 16'd1));
+        offer_slot(1, follow_users, slot);
+      end
+    join
+    check_race_slot(slot, 1'b1);
+
+    boundary = -1;
+    for (int trial = 0; trial < RACE_TRIALS && boundary < 0; trial++) begin
+      slot = 16'h0e22 + 16'(trial);
+      captured_results.delete();
+      fork
+        begin
+          offer(0, srs_beat(0));
+          beat_valid[0] = 1'b0;
+        end
+        offer_slot(1, follow_users, slot);
+      join
+      repeat (150)
+        @(posedge clk);
+
+      // the write is taken at the fourth reg_clk edge after the reference
+      // edge, and the marker a chosen number of clk edges after that edge
+      @(posedge reg_clk);
+      fork
+        begin
+          repeat (2)
+            @(posedge reg_clk);
+          #(0.1);
+          register_access(SETTLED, 1'b1, CARRIER_ENABLE, 32'h02, value, outcome);
+        end
+        begin
+          repeat (RACE_FIRST_EDGE + trial - 1)
+            @(posedge clk);
+          #(DRIVE_DELAY);
+          beat_data[0] = slot_end(slot);
+          beat_valid[0] = 1'b1;
+          @(posedge clk);
+          on_time = pilot_ready[0] === 1'b1;
+          while (pilot_ready[0] !== 1'b1)
+            @(posedge clk);
+          #(DRIVE_DELAY);
+          beat_valid[0] = 1'b0;
+          if (!on_time)
+            fail($sformatf("disable race: slot marker %h not accepted at once", slot));
+        end
+      join
+      write_register(CARRIER_ENABLE, 32'h03);
+
+      wait_results(1, $sformatf("disable race, slot %h", slot));
+      granted = captured_results.size() > 0 && result_at(captured_results[0], slot, 0, 0);
+      check_race_slot(slot, granted);
+      if (!granted)
+        boundary = RACE_FIRST_EDGE + trial;
+    end
+    capture_outputs = 1'b0;
+    if (boundary == RACE_FIRST_EDGE)
+      fail("disable race: the first offset already skipped the head position");
+    else if (boundary < 0)
+      fail($sformatf("disable race: the grant came first at every offset up to %0d", RACE_FIRST_EDGE + RACE_TRIALS - 1));
+    else
+      $display("bench: disable race: the head's result sent with the marker %0d clk edges after the reference, skipped at %0d",
+               boundary - 1, boundary);
+  endtask
+
   task automatic power_up();
     shadow[int'(CARRIER_ENABLE)] = 32'hff;
     shadow[int'(TARGET_POWER)] = TARGET_POWER_RESET;
@@ -1707,8 +2012,8 @@ module upe_tb;
       end
       "empty_disabled": begin
         stall_percent = 10;
-        steps = '{PASS, RESET, PASS};
-        names = '{test, "", "recovery"};
+        steps = '{PASS, RESET, PASS, RACE};
+        names = '{test, "", "recovery", ""};
       end
       "overrun": begin
         stalled = 1'b1;
@@ -1729,8 +2034,8 @@ module upe_tb;
         resets = '{BOTH, BOTH, BOTH, 0};
       end
       "regs": begin
-        steps = '{MAP, CUT, JOIN};
-        resets = '{0, CORE, CORE};
+        steps = '{MAP, CUT, JOIN, BACKLOG};
+        resets = '{0, CORE, CORE, 0};
       end
       default:
         fail($sformatf("unknown test %s", test));
@@ -1765,6 +2070,17 @@ module upe_tb;
       end
       if (steps[index] == RESET) begin
         apply_reset(CORE);
+        continue;
+      end
+      if (steps[index] == BACKLOG) begin
+        allow_cycles(100000);
+        foreach (backlog_carriers[k])
+          link_backlog(backlog_carriers[k]);
+        continue;
+      end
+      if (steps[index] == RACE) begin
+        allow_cycles(100000);
+        disable_race();
         continue;
       end
 
