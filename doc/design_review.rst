@@ -153,7 +153,7 @@ The architecture was reviewed before design work by working concrete cases throu
      - The grid derivation counts the M7 segments. M8 and M9 are 2 um straps every 6 um, fed from a 40 um bump array, with two more M7 pairs over the middle of each partition column.
      - the top's ir check on the routed pass's database with the new grid built on it (1.42% on VDD, 1.52% on VSS, ``runs/top_grid.rst``); a top routed with the grid is still to be checked
 
-An enabled carrier that stops sending slot markers no longer holds the result stream, because a disable now takes effect at the head's position. This was listed among the weaknesses before. The recovery case covers it.
+An enabled carrier that stops sending slot markers no longer holds the result stream, because a disable now takes effect at the head's position. This was listed among the weaknesses before. The recovery case covers it. The reorder buffer skips a disabled carrier's waiting position only after its enable bit has been clear for two cycles, because the arbiter grants from a mask up to three cycles old. This rule was listed among the weaknesses as untested. The disable race at the end of the empty_disabled run now tests it, and a copy of the RTL without the rule fails there, with carrier 0's granted result sent after carrier 1's.
 
 The kit's model of ``fakeregfile_128x64`` has single-port pins, so the reorder buffer is simulated with a model of its own that has the real write and read ports.
 
@@ -169,14 +169,7 @@ Weaknesses found since the reviews, and not fixed:
 - Mutant survivors, each still wanting a better test. Partition (27 of 30 and 19 of 20 caught):
   the stage-2 clock-gate enable of ``u_corr`` stuck on, the reset value of ``fetch3_valid_q`` stuck
   at 1 (the spurious fetch is overwritten), and the reset value of ``active_pair_q`` stuck at 1 (the
-  two pairs are symmetric and the specification does not say which starts). Top (27 of 30 and
-  15 of 20 caught): the arbiter's ``later_following`` and the reorder buffer's ``claimed_at_head``
-  (they only delay grants, and the specification fixes no result-stream timing to test them
-  against), the finalizer's ``gain_candidate`` step match (the same value is loaded again at a later
-  step), ``u_regs.prefer_post`` inverted (it can put a second write-back ahead of a write only while
-  run starts hold the configuration pair for more than 26 cycles, which the interface's landing
-  bound absorbs; this is an argument, not a proof), and the link slice load, the link gate and the
-  hold register of ``u_regs``, which matter only when requests back up into ``u_regs``. The
+  two pairs are symmetric and the specification does not say which starts). The
   ``readout_done`` survivor of the ingress is caught since the overrun case offers its beats at
   once. These figures come from mutant runs before the last two RTL changes (the ingress port
   register and the prefix adder). On the RTL of those changes the partition's sign-off run of run h
@@ -189,18 +182,31 @@ Weaknesses found since the reviews, and not fixed:
   Mutated copies of the RTL passed all 11 bench runs, and a trace of every partition output and
   every RAM pin, with random initial state, matched the original cycle for cycle. The neighbouring
   mutants (enable stuck at 0, next value stuck at 0) fail every run. No equivalence proof was run,
-  so these rest on the argument and the traces, and a black-box bench cannot kill them. The top's mutant run
-  in the CI dry run of commit 2897d2c, on the RTL with the write-back slice, caught 27 of 30 and 15
-  of 20. Its survivors are the arbiter's ``later_following``, the reorder buffer's
-  ``claimed_at_head``, the finalizer's ``gain_candidate`` step match, ``u_regs.prefer_post``
-  inverted, the link slice load, the link gate and the ``wb_pending`` clear of ``u_regs`` named
-  above, and the load condition of a link's ``wb_user_held`` stuck at 1. That register then follows
-  the write-back slice's output until the link takes the record, which changes nothing while the
-  slice is empty whenever a link is loaded, as the specification argues under Top links.
-- The reorder buffer skips a disabled carrier's waiting position only after its enable bit has been
-  clear for two cycles, because the arbiter grants from a mask up to three cycles old. A directed
-  test of that race passes with and without the two-cycle rule, so the rule rests on the cycle
-  count, not on a test.
+  so these rest on the argument and the traces, and a black-box bench cannot kill them.
+- Top mutants. The mutant run of commit b4f9492 in a clean clone caught 27 of 30 and 19 of 20, with
+  the same draw as the top's sign-off run of commit b65258f (27 of 30 and 15 of 20). Four of that
+  run's survivors are now caught by directed steps at the end of two runs. The empty_disabled run
+  disables carrier 0 while the head waits at its user 0, one cycle later in each slot, and with the
+  grant term of the reorder buffer's ``claimed_at_head`` stuck at 0 the head skips a position
+  granted in the cycle in which it sees the disable or the one before, whose result then leaves out
+  of order. The regs run holds the configuration pair of carriers 3, 5 and 7 with run starts until a
+  posted write waits for its acknowledge, and it then releases the results held at the port, so that
+  write-backs meet the full link. There the link gate of carrier 5 held open replaces a waiting
+  posted write, and the ``wb_pending`` clear and the ``wb_user_held`` load of carrier 7 lose a
+  waiting write-back. The other four change nothing at the ports, by the arguments below, and no
+  equivalence proof was run. The arbiter's ``later_following`` for carrier 3, with bit 0 of ``user
+  != 8'd0`` stuck at 0, differs only while the head copy stands at user 255 on a carrier above 3.
+  The reorder buffer uses that flag three cycles after the copy, when the head has moved at most
+  three positions, and carrier 3's first position of the next slot is four to seven positions on.
+  The output register of carrier 6's ``u_cfg_part`` slice, loaded whenever its output is open,
+  differs only in cycles in which its valid falls or stays low, and the partition acts on link data
+  only with valid. The finalizer's ``gain_candidate`` with its step-4 match inverted loads at every
+  step but step 4, and its last load, at step 16, takes the same gain step and header gain as step
+  4, while the output register reads it at step 17 alone. With ``u_regs.prefer_post`` of carrier 6
+  inverted, a link on which a posted access and a write-back both wait takes the one of the kind
+  that went last, instead of alternating. Both orders are allowed, because a write-back and a
+  software access of another word are independent, and only the landing time of a software write can
+  change, when two write-backs of the carrier wait behind run starts.
 - Synthesis maps the same logic differently when names change order: a test-only edit moved the
   partition from 26,712 to 26,053 cells, and an edit of the ingress alone took the accumulate
   loop's carry chain from 21 to 30 gates (804 to 977 ps at placement). The loop's adder is now a
@@ -232,7 +238,17 @@ Weaknesses found since the reviews, and not fixed:
 - The write-back slice offers one record at a time, so a record for a link whose holding registers
   are full holds the next record for any other link. The specification argues that the slice is
   always empty when the next record comes (one record in 26 cycles, holding registers free within a
-  few), but no test drives a link busy long enough to show the wait.
+  few). That holds only while run starts leave the configuration pair free. In the regs run's link
+  backlog a second write-back of the carrier waits in the slice behind the first, which waits at the
+  full link. Only one carrier is active there, so the hold-up of other carriers' write-backs is not
+  tested.
+- The landing delay d + n of the interface specification counts the cycles in which run starts take
+  the configuration pair, but not the service of link accesses queued ahead of the write. Behind
+  one-beat runs the regs run's backlog has eight posted writes to carrier 3 acknowledged (four to
+  carrier 7) before the next write waits, and once the pair is free each of them takes about five
+  cycles of the partition, so the last of them can land well after d + n. In traffic whose runs have
+  two beats or more, a write is served before the next one arrives and the rule holds. This follows
+  from the partition's request states and was not measured.
 - The top's horizontal wires cross the partitions on M6, in the tracks that the partition's own
   M6 wires leave free, because the row channels alone (8 um once the partition routes in the 1 um
   between its rows and its edge) did not let any global route of the top converge (runs t3 to t8).
