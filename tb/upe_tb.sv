@@ -11,12 +11,16 @@ module upe_tb;
   localparam real POSTED_WRITE_LIMIT = 30.0;
   localparam int RESET_CYCLES = 4;
   localparam int MAX_ERRORS = 10;
+  localparam real REG_PERIOD = 5.0;
   localparam int BACKLOG_USERS = 20;
   localparam int BACKLOG_WRITES = 16;
   localparam int HOG_USER = 250;
   localparam int RACE_TRIALS = 8;
+
+  // The disable race starts four offsets before the first one at which the
+  // RTL skips the head's position (14), so that the sweep still crosses it if
+  // the latency moves by a few cycles either way.
   localparam int RACE_FIRST_EDGE = 10;
-  localparam real REG_PERIOD = 5.0;
 
   // Inputs change this long after the clock edge. Verilator lets an
   // assignment made by a process resumed at an edge reach the design's flops
