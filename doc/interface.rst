@@ -664,7 +664,7 @@ Requests that meet
    * - pipeline read and link access or readout read in one cycle
      - The pipeline's run-start read goes first. The other access waits for a free cycle, and no beat stalls.
    * - posted writes and finalizer write-backs to a partition whose configuration pair run starts hold for many cycles
-     - Each waits on its link and lands once the pair has free cycles again, so none is lost and each changes only its own word. When the link and the core side's queue are full, the next write waits for its acknowledge.
+     - Each waits on its link and lands once the pair has free cycles again, so none is lost and each changes only its own word.
    * - register read during readout, also with the readout link stalled
      - Served in a free cycle of the configuration pair. The data returns on ``cfg_rvalid``, which the readout link cannot block.
    * - two register requests
