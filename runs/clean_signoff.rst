@@ -75,3 +75,40 @@ own check. The stages that remain take about four hours beyond the ones above (d
 83 minutes and ECO pass about 170 minutes on run q6, the top's sign-off about 60 minutes), so
 ``make signoff`` of both levels takes longer than one working session and is resumed from its
 saved stages.
+
+Clean-checkout partition of commit ac5c68d (run rel2)
+-----------------------------------------------------
+
+Run ``rel2`` is the start of the release run. It ran ``make publish-upe_carrier
+signoff-upe_carrier`` in a fresh clone of commit ac5c68d with an empty HOME, at the pinned thread
+counts and niced by 5, beside the top's detailed route of run q7 and its first ECO pass. The
+top's half is the next step of the same clone, with ``make signoff``, which finds the partition's
+results up to date and runs its sign-off again.
+
+=============================================  ===========  ===========
+stage                                          started      took
+=============================================  ===========  ===========
+platform, partition synthesis to global route  16:14        10 min
+partition detailed route, final                 16:23        38 min
+routed ECO, passes 1, 2 and 3                   17:01        54 min
+partition views, one corner a session           17:55        7 min
+partition sign-off                              18:02        10 min
+=============================================  ===========  ===========
+
+The partition's sign-off says SIGNOFF PASS (29 passed; lock not applicable, since the clone has no
+lock copy beside it). The final netlist, database, SDC and DEF are identical to run h's
+(``cmp``, the SPEF differs only in its date line), and the four views are identical to the ones
+that run q7 read, each data input with its 40 ps limit (122 pins a view). Figures from the run's
+``build/signoff/upe_carrier/report.json``:
+
+==========================  ===================
+figure                      run rel2
+==========================  ===================
+setup slack, SS             +1.7 ps
+hold slack, SS / TT / FF    +20.5 / +16.1 / +12.2 ps
+static drop                 0.61% (4.27 mV)
+power, workload             30.9 mW
+clock slew, worst           49.9 ps
+mutants                     28 of 30, 19 of 20
+bench figures               2000 REs a kcycle, latency 8 to 9 cycles
+==========================  ===================

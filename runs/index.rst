@@ -72,6 +72,7 @@ q6i, top ECO               top     sign-off (22)    +5.1       0.00          -3.
 rel1, make signoff         both    top route (23)   n/a        n/a           n/a       n/a    none          clean clone of d45e074
 q6j, top ECO pass 2        top     sign-off (24)    +5.1       0.00          +8 (FF)   0      n/a           SIGNOFF PASS; 741b2af
 q7, top                    top     global route     -18.1(GR)  -0.04 (GR)    +2 (GR)   n/a    0 edges       input pins at most 34 ps
+rel2, make signoff         part.   sign-off (25)    +1.7       0.00          +12 (FF)  0      0 edges       clean clone of ac5c68d
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -104,4 +105,6 @@ partition's steps and its sign-off (SIGNOFF PASS, the same netlist and DEF as ru
 top to its global route, whose guides are run q6's exactly; stopped in the top's detailed route to
 give its memory to pass q6j. (24) whole sign-off run, SIGNOFF PASS; flat timing reads
 -44.8 ps of setup at SS on the same pilot paths as pass q6i's.
+(25) the release run's partition half, ``make publish-upe_carrier signoff-upe_carrier`` in a clean
+clone: SIGNOFF PASS, with run h's netlist and DEF and run q7's views (``clean_signoff.rst``).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.
