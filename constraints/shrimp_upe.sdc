@@ -64,7 +64,16 @@ set register_outside [at_mean_arrival reg_clk]
 
 # pilot ingress, west edge
 set pilot_inputs [get_ports {pilot_valid[*] pilot_data[*]}]
-set_input_delay {*}$core_outside -max $pilot_budget $pilot_inputs
+# The flow and its ECO see a partition through its Liberty view, which leaves
+# out the partition's own derates, and they take the mean clock arrival from
+# the top's registers alone. Flat timing of run q7 read an east-column pilot
+# path 49 ps worse than the view did, so the flow times the pilot inputs 50 ps
+# tighter than sign-off does.
+set pilot_input_budget $pilot_budget
+if {$mode eq "flow"} {
+  set pilot_input_budget [expr {$pilot_budget + 50}]
+}
+set_input_delay {*}$core_outside -max $pilot_input_budget $pilot_inputs
 set_input_delay {*}$core_outside -min 0 $pilot_inputs
 set_output_delay {*}$core_outside -max $pilot_budget [get_ports pilot_ready[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports pilot_ready[*]]

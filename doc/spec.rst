@@ -657,6 +657,8 @@ Clock tree
 
 The port budgets count from the mean clock arrival at all of the top's registers, and sign-off holds every register on a port path within 5% of the period (45.5 ps) of that mean. The tree builder balances each gated branch on its own, so the reorder buffer's result registers, behind their own clock gate, came out 56 ps early at SS and the gain slice's registers up to 55 ps late (run q3). After the tree is built, the registers on port paths are therefore brought to the mean at SS (``flow/shrimp_upe/port_clock_balance.tcl``). A late group moves from its leaf buffer to a buffer of its own, fed from the net above that leaf, so the leaf's other registers keep their clock. Each early group then gets a chain of ``BUFx4_ASAP7_75t_L`` at its clock pins, one buffer a round, until its mean arrival is within 12 ps of the mean.
 
+A link slice has two clock gates, one for its skid registers and one for its output registers, and every data bit of the slice goes from the first to the second. The tree builder can hang the two gates on different branches (in run q7's tree the gates of 21 slices stood on different nets, up to 168 ps apart at SS), which then takes hold cells on every bit. After the port balance, the earlier gate of each slice moves onto the later gate's clock net (``flow/shrimp_upe/slice_gate_balance.tcl``).
+
 A link hop runs between a partition's port register and a top register, or between two top registers. The skew budget of a hop, the difference of its capture and launch clock arrivals, is 60 ps at SS either way. The same budget holds between the mean clock arrival at the top's registers, to which the port budgets refer, and the partition's ingress registers, because every picosecond by which the top is clocked later comes out of the 300 ps that the east column's pilot buses have for their route across the top. The skew is measured flat, on the partition's netlist and parasitics at each instance.
 
 Crossings

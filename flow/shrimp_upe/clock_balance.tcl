@@ -58,6 +58,7 @@ foreach chain $chains {
 puts "clock_balance: $count delay buffers taken out of [llength $chains] chains"
 
 source [file join [file dirname [info script]] port_clock_balance.tcl]
+source [file join [file dirname [info script]] slice_gate_balance.tcl]
 
 # In run q3 the worst path went from -3 ps after global route to -66 ps at
 # sign-off, after detailed routing and extraction, so setup is repaired to
