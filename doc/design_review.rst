@@ -221,6 +221,17 @@ Weaknesses found since the reviews, and not fixed:
 - The east column's pilot buses cross the channels with no register at the top, which the latency
   bound forbids. Their budget is 300 ps of top route. At the top's global route two such paths
   took 145 and 289 ps.
+- The top's flow judges the pilot paths on the partition's Liberty view and takes the port
+  budgets' clock reference from the top's registers, while flat timing takes it over the
+  registers of both levels and derates the partition's own clock as well. On run q7's routed
+  top the same east-column path read +14.9 ps on the view and -34.1 ps flat. The flow's SDC
+  therefore times the pilot inputs 50 ps tighter than sign-off does, a margin taken from this one
+  measurement.
+- The two clock gates of a link slice can hang on different branches of the tree. In run q7 the
+  output registers of ``g_link[1].u_ctx_row`` were clocked 68 ps after its skid registers at FF,
+  and the hold cells that this took packed the slice's end of the row channel so that the first
+  ECO pass could not route there. The flow now joins each slice's gates on one net after the tree
+  (run q8, judged at global route only), and the spot still holds 42 hold cells there.
 - The top's link slices add about 7,200 cells at synthesis (23,836 against 16,591 at freeze), which
   takes the flat starting utilization of the fixed outline to 54.6% with the other changes after
   freeze (the floorplan check on run q3), against 53% at freeze.

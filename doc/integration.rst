@@ -356,7 +356,7 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- The top of the changed RTL is routed and through its two ECO passes (passes q6i and q6j of run q6), and its whole sign-off run says SIGNOFF PASS: setup +5.1 ps at SS, hold +8.3 ps at FF, no slew or routing miss, DRC and LVS clean. Flat timing of both levels misses setup by 44.8 ps at SS on pilot paths into the east column's partitions, where the top brings up to 189 ps of slew to partition pins whose views assume an ideal slew (see Port budgets and timing views). The views now limit that slew, and the top has not been routed on them, so the top's views are not released.
+- The top of the changed RTL is routed and through its two ECO passes (passes q6i and q6j of run q6), and its whole sign-off run says SIGNOFF PASS: setup +5.1 ps at SS, hold +8.3 ps at FF, no slew or routing miss, DRC and LVS clean. Flat timing of both levels misses setup by 44.8 ps at SS on pilot paths into the east column's partitions, where the top brings up to 189 ps of slew to partition pins whose views assume an ideal slew (see Port budgets and timing views). The views now limit that slew to 40 ps. A top routed on them (run q7) misses the same paths by 34.1 ps after its route, since flat timing also takes its clock reference over the partitions' registers and derates the partition's own clock, and its first ECO pass did not route, so the top's views are not released.
 - The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
 - The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.

@@ -73,6 +73,9 @@ rel1, make signoff         both    top route (23)   n/a        n/a           n/a
 q6j, top ECO pass 2        top     sign-off (24)    +5.1       0.00          +8 (FF)   0      n/a           SIGNOFF PASS; 741b2af
 q7, top                    top     global route     -18.1(GR)  -0.04 (GR)    +2 (GR)   n/a    0 edges       input pins at most 34 ps
 rel2, make signoff         part.   sign-off (25)    +1.7       0.00          +12 (FF)  0      0 edges       clean clone of ac5c68d
+q7, top route              top     final (26)       -67.4      -0.94         -13       1      n/a           flat pilot paths -34.1 ps
+q7e, top ECO               top     ECO route (27)   n/a        n/a           n/a       221    n/a           markers in one spot; stopped
+q8, top                    top     global route     -21.7(GR)  -0.06 (GR)    +6 (28)   n/a    0 edges       pilot margin, slice gates joined
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -107,4 +110,9 @@ give its memory to pass q6j. (24) whole sign-off run, SIGNOFF PASS; flat timing 
 -44.8 ps of setup at SS on the same pilot paths as pass q6i's.
 (25) the release run's partition half, ``make publish-upe_carrier signoff-upe_carrier`` in a clean
 clone: SIGNOFF PASS, with run h's netlist and DEF and run q7's views (``clean_signoff.rst``).
+(26) the flow's extraction of the routed top, before any ECO pass; DRC the router's count. (27) the
+router's count in the pass's second route, every marker in a 10 x 8 um spot of the row channel
+between ``u_carrier4`` and ``u_carrier5``, packed with hold cells (``top_place.rst``, run q7's
+route and first ECO pass).
+(28) the placement estimate on the global-routed database.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

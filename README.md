@@ -13,16 +13,18 @@ the reorder buffer (`fakeregfile_128x64`) and the register port. The memory rele
 
 The design is **not signed off as a whole**, though both levels now pass the sign-off command.
 The partition `upe_carrier` is closed: its whole sign-off run says SIGNOFF PASS (run h with three
-routed ECO passes, commit ecb945c), and a `make signoff` in a clean clone of d45e074 rebuilt it to
-the same netlist and DEF and passed again (run rel1). The top `shrimp_upe` is routed and through
+routed ECO passes, commit ecb945c), and clean clones of d45e074 (run rel1) and ac5c68d (run rel2,
+the release run's first half) rebuilt it to the same netlist and DEF and passed again. The top `shrimp_upe` is routed and through
 two ECO passes (run q6 with passes q6i and q6j, commit 741b2af's flow on 14 threads,
 `runs/top_place.rst`), and its whole sign-off run says SIGNOFF PASS with 29 groups passed: setup
 +5.1 ps at SS, hold +8.3 ps at FF, no slew pin over the limit, no routing marker, DRC and LVS
 clean, drop 1.43% and 1.54% against 1.7%. Two of the project's own checks fail on it. Flat timing,
 which reads the partitions' own netlists and parasitics, misses setup by 44.8 ps at SS on pilot
 paths into the east column's partitions, because the top brings up to 189 ps of slew to partition
-pins whose Liberty view assumes an ideal slew; the views now limit their input slew (commit
-f1c48d9, tested to global route in run q7), and a routed top with them has not been run. The
+pins whose Liberty view assumes an ideal slew. The views now limit their input slew to 40 ps
+(commit f1c48d9). A top routed on them (run q7) reads -34.1 ps on these paths after its route,
+the rest of the miss lying in how flat timing and the view-based top take their clocks, and its
+first ECO pass did not route, because hold cells packed one spot of a row channel. The
 floorplan check fails on the flat starting utilization (54.6% against 53%, the outline fixed at
 freeze). Each miss stands in `signoff/pending` with its figure, cause and attempts. The picture is
 the routed top of pass q6j (`make images`, `flow/image.tcl`); the partition's is
@@ -41,7 +43,7 @@ derated by 10%, so it is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, after its two ECO passes: setup +5.1 ps at SS and met at every corner, hold +14.4 ps at SS and +8.3 ps at FF, SIGNOFF PASS; flat timing of both levels -44.8 ps setup at SS on pilot paths into the east column's partitions (open), hold met | h; q6j |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup and hold slack >= 0 | partition: setup +1.7 ps at SS, hold +12.2 ps at FF, both modes, SIGNOFF PASS. Top, routed, after its two ECO passes: setup +5.1 ps at SS and met at every corner, hold +14.4 ps at SS and +8.3 ps at FF, SIGNOFF PASS; flat timing of both levels -44.8 ps setup at SS on pilot paths into the east column's partitions (open), hold met; run q7's route before its ECO passes -34.1 ps on the same paths | h; q6j; q7 |
 | scan shift | 100 MHz | partition shift mode: setup and hold met; top shift mode: setup and hold met | h; q6j |
 | register port clock | 200 MHz asynchronous | its paths meet in t4 after the tree (placement parasitics) | t4 |
 | uncertainty, port budgets, driver and load | 27 / 8 ps; pilot 320, gain 410, result 455 ps, register port 2.0 ns | in both SDCs; sdc, constrained and exceptions pass on the partition; partition port skew 27.0 ps | h |
@@ -61,7 +63,7 @@ derated by 10%, so it is an estimate.
 | RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO passes | h; q6j |
 | withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6j |
 | scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 29 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6j; q3 |
-| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value | h, partition sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value. Top 27 of 30 and 19 of 20 with the bench's link backlog and disable race (commit b4f9492, mutant run in a clean clone), 27 of 30 and 15 of 20 before them; the four survivors are argued in `doc/design_review.rst` | h, partition sign-off; rel2; b4f9492 |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches | h, partition sign-off |
 
 ## RTL freeze
@@ -87,7 +89,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 |---|---|
 | `make` | builds both levels to GDS and publishes results and views under `build/upe_carrier` and `build/shrimp_upe` (netlists, database, GDS, SPEF, SDC, the partition's LEF and Liberty at slow, typical and fast, each written in a session of its own) |
 | `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow; while the top does not route, its step and every step that needs it fail and the partition's steps still run |
-| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (16 minutes for f1c48d9 in a clean clone with an empty HOME, 14 of 14 steps passing, the lanes 860 s and 944 s, beside the end of a sign-off run; 24 minutes for 07fe633 beside the top's ECO route and a partition flow at a load of about 25 on 15 cores): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
+| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (9.5 minutes for 5b6167f in a clean clone with an empty HOME, 14 of 14 steps passing, niced beside the top's ECO route; 16 minutes for f1c48d9 beside the end of a sign-off run): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
 | `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs one such pass on the routed top, and the top's results are published from it |
@@ -126,14 +128,22 @@ and `runs/` the record of every run that decided something):
   clock tree, the latency table and the scan shift simulation through all 36 chains pass; flat
   timing fails (-44.8 ps setup at SS, hold met) and the floorplan check fails on the flat starting
   utilization alone (54.6% against 53%, the outline being fixed at freeze).
-- The flat setup miss comes from the partition views' scalar input constraints. The views now
-  carry a 40 ps limit on their data inputs, which in run q7 brings every partition input to 34 ps
-  or less at global route, with -18.1 ps of setup left in the top's own logic there. Its route,
-  ECO passes and sign-off were not run. Since the views changed, `make` at this commit builds run
-  q7's top and not pass q6j's, which is the result of commit 741b2af's flow.
+- The flat setup miss: the views now carry a 40 ps limit on their data inputs, and run q7's
+  routed top has no partition input over it. Flat timing still reads -34.1 ps on the east
+  column's pilot paths there, where the view reads +14.9 ps, because flat timing takes the mean
+  clock arrival over both levels' registers and derates the partition's own clock. Run q7's first
+  ECO pass stopped with 221 router markers in one 10 x 8 um spot, which hold cells filled: the
+  two clock gates of the link slice there were clocked 68 ps apart (`runs/top_place.rst`).
+- `make` at this commit builds run q8's top, which carries two fixes: the flow times the pilot
+  inputs 50 ps tighter than sign-off, and each link slice's two clock gates are joined on one
+  clock net after the tree (`flow/shrimp_upe/slice_gate_balance.tcl`). Run q8 was judged at
+  global route only; its route, ECO passes and sign-off were not run. Pass q6j remains the result
+  of commit 741b2af's flow.
 - `make signoff` from a clean clone (run rel1 of d45e074) reproduces the partition and the top's
   global route of run q6 exactly; it was stopped in the top's detailed route, since the top's
-  route and ECO take longer than one session (`runs/clean_signoff.rst`).
+  route and ECO take longer than one session. Run rel2, a clean clone of ac5c68d, built the
+  partition and signed it off in 118 minutes (SIGNOFF PASS, run h's netlist and DEF, run q7's
+  views); its top half was not started, since the top flow changed after it (`runs/clean_signoff.rst`).
 - Release 1.0 and the top's hand-off views wait for a `make signoff` of the release commit, which
   at about eight hours for both levels runs over more than one session from its saved stages.
   `make handoff` gathered both levels' views from pass q6j's published results in a scratch
