@@ -89,7 +89,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 |---|---|
 | `make` | builds both levels to GDS and publishes results and views under `build/upe_carrier` and `build/shrimp_upe` (netlists, database, GDS, SPEF, SDC, the partition's LEF and Liberty at slow, typical and fast, each written in a session of its own) |
 | `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow; while the top does not route, its step and every step that needs it fail and the partition's steps still run |
-| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (10 minutes for ee0a8a7 in a clean clone with an empty HOME, 14 of 14 steps passing, the lanes 551 s and 595 s; 9.5 minutes for 5b6167f niced beside the top's ECO route): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
+| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (10 minutes for ee0a8a7 in a clean clone with an empty HOME, 14 of 14 steps passing, the lanes 551 s and 607 s; 9.5 minutes for 5b6167f niced beside the top's ECO route): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
 | `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs one such pass on the routed top, and the top's results are published from it |
