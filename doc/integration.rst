@@ -200,6 +200,8 @@ Both clocks enter at the south edge and are timed as propagated clocks with 27 p
 
 Each domain has its own active-low reset, asserted asynchronously and released through a two-flop synchronizer in its own domain, so the chip may release it at any time. The logic behind the synchronizer resets on clock edges, so the domain's clock must run for the minimum length while the reset is low.
 
+Either clock may stop while the other runs. While ``clk`` is stopped the register side answers ``ID``, ``REG_STATUS`` and unmapped addresses, and a request to a core address waits and is served once ``clk`` runs again.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 22 62
@@ -310,6 +312,8 @@ chains     level       clock        flops
 The lengths change with the 65-bit beat and the link slices *(final run)*. ``LEVEL_scan_chains.rpt`` gives every flop's chain and position. The ASAP7 scan flop has only an inverted output, so the flop at position p holds the shifted bit inverted p times, and the report's inversion column gives the parity of p. A chain of odd length ends in an inverter, so every chain shifts its bits out as they were shifted in.
 
 There are two modes. In ``func`` ``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz), and ``scan_en`` also opens every clock gate through its test enable. There is no separate capture mode, since a capture cycle has ``scan_en`` at 0 and is timed as ``func``. ``test_mode`` drives no logic in this design.
+
+Shift opens every clock gate, so it leaves the functional state undefined, and the RTL's simulation assertions (for example the reorder buffer's "entry granted twice") can fire during a shift simulated on the RTL. Both resets must follow a shift before functional use, and the RTL's assertions apply with ``scan_en`` at 0 after them.
 
 Simulation models
 -----------------

@@ -237,9 +237,9 @@ Pilot rules
 - A DMRS run start loads the Gold generator from the user's configuration context, with x1 from word 0 and x2 from word 1 (``odd`` = 0) or word 3 (``odd`` = 1). SRS beats neither consume nor load Gold bits, and an SRS run start still clears the lag history.
 - Only a slot marker closes a slot. It switches the accumulator pairs, starts the readout and can cause an overrun. A symbol-end marker does none of these.
 - When a symbol-end marker reaches write-back, the carrier's symbol count (``CARRIER_SYMBOLS``) increments, and it saturates at 255. When a slot marker reaches write-back, the count returns to 0.
-- After a core reset the partition accepts beats and discards every beat up to and including the first slot marker. Symbol-end markers before it are discarded and not counted.
+- After a core reset the partition accepts beats and discards every beat up to and including the first slot marker. Symbol-end markers before it are discarded and not counted. While beats are discarded ``pilot_ready`` stays high, with no bubble after a user change and none in the cycle after the discarded slot marker, and a discarded beat sets no sticky bit.
 - ``pilot_ready`` is low in the cycle after a slot marker is accepted.
-- When a slot marker is accepted while the readout of the previous slot is still running, the sticky bit ``overrun`` is set and ``pilot_ready`` stays low until that readout has finished and the accumulator pairs have switched. No accepted beat is lost or delayed.
+- When a slot marker is accepted before the readout of the previous slot has finished, also before it has started, the sticky bit ``overrun`` is set and ``pilot_ready`` stays low until that readout has finished and the accumulator pairs have switched. No accepted beat is lost or delayed.
 - An accepted beat reaches write-back in at most 9 edges.
 
 Result stream
@@ -278,6 +278,8 @@ bits         field           meaning
 
 The kernel index is {class[1:0], abs(z) > ``KERNEL_THRESHOLD``, z < 0}. With the user's hold flag set, g_new and kernel_new are the stored gain and kernel index.
 
+While ``gain_ready`` is low, up to three gain words wait between the finalizer and the port, and the finalizer starts the next user only when its own gain word has been taken. A user's finalizing therefore starts after the gain word three places before its own has been sent, and its result word and its write-back of word 2 can come before its gain word.
+
 Register port
 -------------
 
@@ -305,11 +307,14 @@ The register side answers ``ID``, ``REG_STATUS`` and every unmapped address itse
      - 5
      - 6
    * - read of a context word of carriers 0 to 3
+     - 7 or 8
      - 8
-     - 8
-   * - read of a context word of carriers 4 to 7, or of a partition register
+   * - read of a context word of carriers 4 to 7, or of a partition register of carriers 0 to 5
      - 7
      - 8
+   * - read of a partition register of carriers 6 and 7
+     - 6
+     - 7
 
 The cycles count from the edge at which a request is taken to the edge at which the next one can be taken, when the host raises it in the cycle after ``reg_ack`` and the configuration pair is free. The latest figures apply at the worst phase of the two clocks with the crossing paths at their bound. The Shrimp-UPE specification derives them.
 
@@ -367,7 +372,7 @@ Addresses are word addresses on ``reg_addr``. Bits that a table does not name re
      - R/W
      - 0x0000_1000
      - core
-     - [15:0] timing magnitude threshold, units of pi / 32768
+     - [15:0] timing magnitude threshold, unsigned, units of pi / 32768
    * - 0x0013
      - ``RESULT_COUNT``
      - R
@@ -659,6 +664,8 @@ Requests that meet
      - The order of the two accesses to the configuration pair decides, and it is free. The header carries the value that the sampling read.
    * - finalizer write-back and software write of word 2 of the same user
      - The newer software write wins. The software write sets ``sw_written``, the readout's sampling clears it, and a write-back that arrives while it is set is dropped. A write-back computed from a sampling that followed the software write is applied. The result and gain words are sent in either case.
+   * - finalizer write-back of a user and the readout's sampling of that user in the next slot
+     - The write-back lands first, or is dropped under ``sw_written``, so the next slot's header carries its g_new and kernel_new. The configuration pair serves link requests before readout reads, and the reorder window keeps the next slot's sampling of the user far behind its write-back.
    * - finalizer write-back and a load-state write or run start
      - Independent. The write-back changes word 2 alone, and a run start reads words 0, 1 and 3.
    * - pipeline read and link access or readout read in one cycle
@@ -680,10 +687,10 @@ Requests that meet
    * - ``CARRIER_ENABLE`` write during traffic
      - An enable takes effect when the result head moves to the next slot, and the newly enabled carrier joins there. A disable takes effect in the head slot, at the position where the head stands, also when the head is waiting on that carrier. From there the head skips the carrier's positions whose records have not been granted, and the carrier's records are drained without output. A result whose record was granted before is still sent, in its place in the order. The result stream therefore goes on without a core reset.
    * - ``TARGET_POWER`` or ``KERNEL_THRESHOLD`` write during finalizing
-     - A user whose finalizing starts after ``reg_ack`` uses the new value. A user in progress uses the old or the new value, and the order is free.
+     - A user whose finalizing starts after ``reg_ack`` uses the new value. A user in progress uses the old or the new value, and the order is free. At the ports, a user whose gain word comes three or more places after a gain word sent after ``reg_ack`` uses the new value (see Gain stream).
    * - write of 1 to a sticky bit and its event in one cycle
      - The bit stays set.
-   * - slot marker while the previous slot's readout runs
+   * - slot marker before the previous slot's readout has finished, also before it has started
      - Overrun: the bit is set, ``pilot_ready`` stays low until the readout has finished, and no data is lost.
    * - symbol-end marker while the previous slot's readout runs
      - No effect on the readout and no overrun. The marker is counted when it reaches write-back.

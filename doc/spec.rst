@@ -304,7 +304,7 @@ The readout engine sends one record for each of users 0 to 255 in ascending orde
 
 After a core reset the partition accepts beats and discards them up to and including the first slot marker, because the slot in progress was cut by the reset. Symbol-end markers before it are discarded too, and the count stays 0.
 
-Readout must end before the next slot marker arrives. If a slot marker is accepted while the readout of the previous slot is still running, the partition sets the sticky ``overrun`` bit, holds ``pilot_ready`` low until that readout has finished, and then lets the marker switch the pairs. No data is lost, and no accepted beat waits, because the beats ahead of the marker are already in the pipeline and none is behind it. The latency bound therefore holds during an overrun.
+Readout must end before the next slot marker arrives. If a slot marker is accepted before the readout of the previous slot has finished, also before it has started (the readout starts when the previous marker reaches E7), the partition sets the sticky ``overrun`` bit, holds ``pilot_ready`` low until that readout has finished, and then lets the marker switch the pairs. No data is lost, and no accepted beat waits, because the beats ahead of the marker are already in the pipeline and none is behind it. The latency bound therefore holds during an overrun.
 
 Top level
 ---------
@@ -319,11 +319,11 @@ The arbiter grants, round robin, only a carrier whose next record lies in the wi
 Join and enable rules
 ~~~~~~~~~~~~~~~~~~~~~
 
-The head slot is unset after a core reset. The top waits until every enabled carrier has offered a header, and it sets the head slot to the largest slot number offered. Slot numbers on the links are 8 bits and are compared modulo 256 within a half range, so slot a is later than slot b when (a - b) mod 256 lies in 1 to 127.
+The head slot is unset after a core reset. The top waits until at least one carrier is enabled and every enabled carrier has offered a header, and it sets the head slot to the largest slot number offered. Slot numbers on the links are 8 bits and are compared modulo 256 within a half range, so slot a is later than slot b when (a - b) mod 256 lies in 1 to 127.
 
 - A record whose slot is older than the head slot is drained: it is granted and dropped.
 - When a carrier's next header is for a slot later than the head slot, that carrier's positions in the head slot are skipped.
-- The carrier enable mask is latched when the head moves to a new slot. A disabled carrier's positions are skipped and its records are drained, and its partition does not stall.
+- The carrier enable mask is latched when the head moves to a new slot. A disabled carrier's positions are skipped. After the join its records of the head slot and of older slots are drained, and its records of later slots wait for the head as an enabled carrier's do. A carrier that is enabled again therefore keeps its next slot's results, and a disabled carrier whose readout runs a slot ahead of a held head overruns like the others.
 - A cleared enable bit also takes effect within the head slot, at the position where the head stands, including a position on which the head waits. A position is skipped only after its bit has been clear for two cycles, because the arbiter grants from a copy of the mask that is up to three cycles old. A grant that the old copy still makes in the third cycle is seen as a grant at the head, and its result is sent.
 
 Enabling a carrier therefore does not stall the result stream. The newly enabled carrier joins at the next head slot, and the rules above align it. A carrier that stops sending slot markers holds the head at its next position, and disabling it lets the result stream go on without a core reset.
@@ -348,12 +348,12 @@ A grant therefore rests on the state of its link two cycles earlier and on a hea
 
 The reorder buffer keeps the claimed, settled and filled flags of the head's entry in registers. In every cycle they are loaded with the flags of the entry that is the head in the next cycle (the same entry, or the next one when the head advances), together with the marks made in the current cycle, so the decision to advance starts from registers. The entry that the head leaves is cleared in the next cycle, which keeps the advance off the 384 flags. No mark reaches that entry sooner, because its next position is 128 positions later and the arbiter's window test sees the head at least one cycle late. The join scan picks one carrier's slot in a cycle and compares it in the next, and takes nine cycles.
 
-A link gives at most one record every four cycles: the cycle of the decision, the transfer, and two cycles until its next header has been seen. The arbiter decides at most one grant a cycle, so inactive headers pass at one a cycle while four or more links offer them. An active record holds the arbiter for its five beats and one cycle more.
+A link gives at most one record every four cycles: the cycle of the decision, the transfer, and two cycles until its next header has been seen. The head passes one position a cycle, a disabled carrier's positions included, so inactive headers pass at one a cycle only while all eight carriers are enabled. An empty slot's readout takes about 2,000 cycles at any mask. The least slot-marker spacing without an overrun is 2,027 cycles for 2,048 headers with eight carriers enabled, 1,909 for 1,024 headers with four, 1,909 with two and 1,875 with one. An active record holds the arbiter for its five beats and one cycle more.
 
 Finalizer
 ~~~~~~~~~
 
-The finalizer handles one active user at a time. When the gain stream and the write-back take their words at once, a user takes 26 cycles from one grant to the next:
+The finalizer handles one active user at a time. When the gain stream and the write-back take their words at once, a user of carriers 0 to 3, 6 and 7 takes 26 cycles from one grant to the next:
 
 ==========================================  ======
 step                                        cycles
@@ -365,7 +365,7 @@ calculation, steps 0 to 17                  18
 output to the reorder buffer and streams    1
 ==========================================  ======
 
-The arbiter sees the finalizer idle in the cycle after the output and decides the next grant in it. All 2,048 users of a slot take 2,048 x 26 = 53,248 cycles, 9.7% of the 550,000-cycle slot, and the bound of 32 cycles a user (65,536 cycles, 12%) keeps 6 cycles for a stalled gain stream or write-back. Readout therefore ends well inside the next slot even when that slot's first pilots arrive at once. An inactive record only marks its position done.
+The arbiter sees the finalizer idle in the cycle after the output and decides the next grant in it. A user of carriers 4 and 5 takes 28 cycles, because their readout links have one registered slice, which with the partition's two-beat readout output holds four beats, one fewer than a record. All 2,048 users of a slot take about 54,300 cycles (54,246 with both output streams ready), 9.9% of the 550,000-cycle slot. The bound of 32 cycles a user (65,536 cycles, 12%) keeps 6 cycles for carriers 0 to 3, 6 and 7 and 4 cycles for carriers 4 and 5 for a stalled gain stream or write-back. Readout therefore ends well inside the next slot even when that slot's first pilots arrive at once. An inactive record only marks its position done.
 
 The calculation runs the 16 CORDIC iterations in steps 1 to 16, one a step. The other results take one operation a step beside them: the absolute values of the lag sums, the leading one of P and the class thresholds in step 0, the ordering of the lag magnitudes and L in step 1, the magnitudes and the error against ``TARGET_POWER`` in step 2, the gain step and the class in step 3, and the clamped gain in step 4. Step 17 forms the kernel index from the final angle.
 
@@ -430,7 +430,7 @@ The readout link, the configuration link and the read return run between a parti
      - 0 to 5
      - in the corridor beside K
 
-The readout links end at the arbiter in T_N, so the east column's two south rows pass K in the corridor. The configuration links and read returns start and end at the register port in T_S, so the east column's two north rows pass K instead. Each registered slice adds one cycle of latency and nothing else. The slices hold a link's next beats close to the arbiter, so the arbiter's pacing of four cycles a record and the finalizer's 26 cycles a user are unchanged. The register port's figures with the added cycles are derived under Register-port rate.
+The readout links end at the arbiter in T_N, so the east column's two south rows pass K in the corridor. The configuration links and read returns start and end at the register port in T_S, so the east column's two north rows pass K instead. Each registered slice adds one cycle of latency and nothing else. The slices hold a link's next beats close to the arbiter, so the arbiter's pacing of four cycles a record is unchanged, and so are the finalizer's 26 cycles a user of carriers 0 to 3, 6 and 7. The single slice of carriers 4 and 5 makes theirs 28 (see Finalizer). The register port's figures with the added cycles are derived under Register-port rate.
 
 Two paths between T_N and T_S cross K besides the links. The finalizer's write-back (carrier, user and word 2) reaches the register port through ``u_wb_slice``, a slice with a skid buffer, so that no path runs from the finalizer to the link's holding registers in one cycle. The finalizer hands over its write-back as soon as the slice has room, and the slice offers it to the register port, which takes it once the holding registers of that link are free. A write-back comes at most once in 26 cycles and a link's holding registers free within a few cycles, so the slice is empty whenever the next one comes, and the finalizer never waits on it. Each write-back reaches its link one cycle later than without the slice. The carrier enables are registered again beside the reorder buffer (``enable_copy``), so a write to ``CARRIER_ENABLE`` takes effect at the reorder buffer one cycle later than at the register port, and a core reset sets both copies. In placement run p2 (project record "Top placement, buffering and clock trunk") the write-back path was 775 ps short. The slice is moved into a box of its own halfway along K in the corridor, about 80 um from the finalizer and from the register port. Left to the placer, its registers split between T_N and T_S, and their gated clock net ran 160 um from one buffer, with 133 ps of clock slew at TT (run q3).
 
