@@ -50,7 +50,7 @@ check-withdrawn: platform
 # lanes side by side, since the top's bench alone takes about 13 minutes
 CI_STEPS = bench-shrimp_upe latency-table-ci latency-table-bad // \
 	model-test cases-check bench-upe_carrier gpl-upe_carrier early-upe_carrier early-shrimp_upe \
-	check-floorplan-ci check-floorplan-bad check-withdrawn four-state four-state-bad
+	check-floorplan-ci check-floorplan-bad check-withdrawn four-state four-state-bad regs-reset-sim
 
 ci:
 	scripts/ci_checks.sh $(CI_STEPS)

@@ -21,7 +21,7 @@ SCAN_BREAK = $(PYTHON) scripts/scan_break.py --netlist $(CARRIER_NETLIST) --chai
 FOUR_STATE = $(PYTHON) scripts/four_state.py
 FOUR_STATE_BAD = $(SIM_WORK)/four_state_bad
 
-.PHONY: scan-sim-upe_carrier scan-sim-shrimp_upe scan-sim-bad four-state four-state-bad
+.PHONY: scan-sim-upe_carrier scan-sim-shrimp_upe scan-sim-bad four-state four-state-bad regs-reset-sim
 
 # scan shift through every chain
 scan-sim-upe_carrier:
@@ -57,3 +57,19 @@ four-state-bad:
 	! cmp -s rtl/upe_ingress.sv $(FOUR_STATE_BAD)/rtl/upe_ingress.sv
 	! $(FOUR_STATE) --level upe_carrier --rtl $(FOUR_STATE_BAD)/rtl --work $(FOUR_STATE_BAD)/upe_carrier
 	! $(FOUR_STATE) --level shrimp_upe --rtl $(FOUR_STATE_BAD)/rtl --work $(FOUR_STATE_BAD)/shrimp_upe
+
+# The register port's own bench releases the register side's reset synchronizer
+# an edge before or after the crossing's, which the top's bench cannot do
+# without reaching inside the design. REGS_RESET_RTL points it at another copy
+# of the RTL.
+REGS_RESET_RTL ?= rtl
+REGS_RESET_WORK = $(SIM_WORK)/regs_reset
+REGS_RESET_FILES = $(REGS_RESET_RTL)/upe_pkg.sv tb/upe_bench_pkg.sv tb/models/asap7_icg.sv $(REGS_RESET_RTL)/upe_reset_sync.sv \
+	$(REGS_RESET_RTL)/upe_sync.sv $(REGS_RESET_RTL)/upe_clock_gate.sv $(REGS_RESET_RTL)/upe_regs.sv tb/regs_reset_tb.sv
+
+regs-reset-sim:
+	rm -rf $(REGS_RESET_WORK)
+	mkdir -p $(REGS_RESET_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+		--Mdir $(REGS_RESET_WORK) -o regs_reset_tb --top-module regs_reset_tb $(REGS_RESET_FILES) > /dev/null
+	$(REGS_RESET_WORK)/regs_reset_tb

@@ -27,28 +27,6 @@ module upe_tb;
   // at that same edge, so the bench never drives at the edge itself.
   localparam real DRIVE_DELAY = 0.05;
 
-  // register map
-  localparam logic [15:0] ID = 16'h0000;
-  localparam logic [15:0] REG_STATUS = 16'h0001;
-  localparam logic [15:0] CARRIER_ENABLE = 16'h0010;
-  localparam logic [15:0] TARGET_POWER = 16'h0011;
-  localparam logic [15:0] KERNEL_THRESHOLD = 16'h0012;
-  localparam logic [15:0] RESULT_COUNT = 16'h0013;
-  localparam logic [15:0] CARRIER_STATUS = 16'h0020;
-  localparam logic [15:0] CARRIER_LAST_SLOT = 16'h0028;
-  localparam logic [15:0] CARRIER_SYMBOLS = 16'h0030;
-  localparam logic [15:0] CONTEXT = 16'h2000;
-  localparam logic [15:0] UNMAPPED = 16'h0100;
-
-  localparam logic [31:0] ID_VALUE = 32'h5550_0108;
-  localparam logic [31:0] ERROR_WORD = 32'hffff_ffff;
-  localparam logic [31:0] TARGET_POWER_RESET = 32'h0000_2800;
-  localparam logic [31:0] KERNEL_THRESHOLD_RESET = 32'h0000_1000;
-  localparam logic [31:0] WORD2_FIELDS = 32'h0000_1fff;
-  localparam logic [31:0] STATUS_INTERRUPTED = 32'h1;
-  localparam logic [31:0] STATUS_REJECTED = 32'h2;
-  localparam logic [31:0] STATUS_ALIVE = 32'h4;
-
   // output word fields
   localparam logic [63:0] RESULT_GAIN_FIELD = 64'hff << 39;
   localparam logic [31:0] GAIN_GAIN_FIELD = 32'hff << 13;
