@@ -53,7 +53,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=regs",
-      "+test=corners"
+      "+test=corners",
+      "+test=enable"
     ]
   },
   "spec": "doc/spec.rst",

@@ -22,6 +22,15 @@ module upe_tb;
   // the latency moves by a few cycles either way.
   localparam int RACE_FIRST_EDGE = 10;
 
+  // enable trials
+  localparam int SLOT_CYCLES = 3000;
+  localparam int SLOTS_AFTER_ENABLE = 3;
+
+  // the directed SRS beat (I 100, Q 50, exponent 0) gives these in the reference model
+  localparam logic [15:0] SRS_LEVEL = 16'h0d86;
+  localparam logic [15:0] SRS_ANGLE = 16'h4706;
+  localparam logic [1:0] SRS_CLASS = 2'd3;
+
   // Inputs change this long after the clock edge. Verilator lets an
   // assignment made by a process resumed at an edge reach the design's flops
   // at that same edge, so the bench never drives at the edge itself.
@@ -56,6 +65,8 @@ module upe_tb;
   localparam int RESET = 5;
   localparam int BACKLOG = 6;
   localparam int RACE = 7;
+  localparam int JOIN_ENABLE = 8;
+  localparam int MASK_IDLE = 9;
 
   // pilot beat
   localparam int BEAT_BITS = 65;
@@ -1932,6 +1943,270 @@ module upe_tb;
                boundary - 1, boundary);
   endtask
 
+  // Users with the hold flag set keep the gain and kernel index that software
+  // wrote, so every result and gain word of the directed SRS beat is known.
+  function automatic logic [7:0] held_gain(int c, int user);
+    return 8'(17 * user + 5 * c);
+  endfunction
+
+  function automatic logic [3:0] held_kernel(int c, int user);
+    return 4'(user + c);
+  endfunction
+
+  function automatic logic [63:0] held_result(logic [15:0] slot, int user, int c);
+    return {3'(c), 8'(user), SRS_CLASS, held_kernel(c, user), held_gain(c, user), SRS_LEVEL, SRS_ANGLE, slot[6:0]};
+  endfunction
+
+  function automatic logic [31:0] held_gain_word(logic [15:0] slot, int user, int c);
+    return {3'(c), 8'(user), held_gain(c, user), held_kernel(c, user), 1'b0, slot[7:0]};
+  endfunction
+
+  task automatic hold_users(int users[$]);
+    foreach (users[index])
+      for (int c = 0; c < CARRIERS; c++)
+        write_register(context_address(c, users[index], 2),
+                       32'h1000 | 32'(held_kernel(c, users[index])) << 8 | 32'(held_gain(c, users[index])));
+  endtask
+
+  // one slot on every carrier, and the rest of its SLOT_CYCLES idle
+  task automatic offer_all(int users[$], logic [15:0] slot);
+    longint started;
+    int done;
+    started = cycle;
+    done = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      fork
+        automatic int k = c;
+        begin
+          offer_slot(k, users, slot);
+          done++;
+        end
+      join_none
+    while (done < CARRIERS)
+      @(posedge clk);
+    while (cycle - started < SLOT_CYCLES)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic discard_slot(logic [15:0] slot);
+    int done;
+    done = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      fork
+        automatic int k = c;
+        begin
+          offer(k, slot_end(slot));
+          beat_valid[k] = 1'b0;
+          done++;
+        end
+      join_none
+    while (done < CARRIERS)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  // The captured words of consecutive slots against the held values. A
+  // required slot is sent whole, an optional one whole or not at all, and
+  // every result is in {slot, user, carrier} order and every carrier's gains
+  // in {slot, user} order. A call fails at most twice, so that the bench
+  // reports every trial before it stops at MAX_ERRORS.
+  task automatic check_slots(string what, logic [15:0] first_slot, bit optional[$], int users[$]);
+    logic [63:0] results[$];
+    logic [31:0] gains [CARRIERS][$];
+    int gain_next [CARRIERS];
+    string missing;
+    int expected;
+    int result_count;
+    int gain_count;
+    bit sent;
+
+    missing = "";
+    foreach (optional[index]) begin
+      logic [15:0] slot;
+      int carrier_results [CARRIERS];
+      int carrier_gains [CARRIERS];
+      slot = first_slot + 16'(index);
+      result_count = 0;
+      gain_count = 0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier_results[c] = 0;
+        carrier_gains[c] = 0;
+      end
+      foreach (captured_results[word])
+        if (captured_results[word][6:0] == slot[6:0]) begin
+          result_count++;
+          carrier_results[captured_results[word][63:61]]++;
+        end
+      foreach (captured_gains[word])
+        if (captured_gains[word][7:0] == slot[7:0]) begin
+          gain_count++;
+          carrier_gains[captured_gains[word][31:29]]++;
+        end
+      expected = CARRIERS * users.size();
+      sent = result_count > 0 || gain_count > 0;
+      if ((!optional[index] || sent) && (result_count != expected || gain_count != expected)) begin
+        string carriers;
+        carriers = "";
+        for (int c = 0; c < CARRIERS; c++)
+          if (carrier_results[c] != users.size() || carrier_gains[c] != users.size())
+            carriers = {carriers, $sformatf(" c%0d %0d/%0d", c, carrier_results[c], carrier_gains[c])};
+        missing = {missing, $sformatf("; slot %h: %0d of %0d results, %0d gains (by carrier%s)", slot, result_count,
+                                      expected, gain_count, carriers)};
+      end
+      if (!optional[index] || sent)
+        foreach (users[user])
+          for (int c = 0; c < CARRIERS; c++) begin
+            results.push_back(held_result(slot, users[user], c));
+            gains[c].push_back(held_gain_word(slot, users[user], c));
+          end
+    end
+    if (missing != "") begin
+      fail($sformatf("%s%s", what, missing));
+      return;
+    end
+
+    if (captured_results.size() != results.size())
+      fail($sformatf("%s: %0d result words, expected %0d", what, captured_results.size(), results.size()));
+    else
+      foreach (results[index])
+        if (captured_results[index] != results[index]) begin
+          fail($sformatf("%s: result word %0d is %h, expected %h", what, index, captured_results[index], results[index]));
+          break;
+        end
+    for (int c = 0; c < CARRIERS; c++)
+      gain_next[c] = 0;
+    foreach (captured_gains[index]) begin
+      int c;
+      c = int'(captured_gains[index][31:29]);
+      if (gain_next[c] >= gains[c].size() || captured_gains[index] != gains[c][gain_next[c]]) begin
+        fail($sformatf("%s: gain word %0d of carrier %0d is %h, expected %h", what, gain_next[c], c, captured_gains[index],
+                       gain_next[c] < gains[c].size() ? gains[c][gain_next[c]] : 32'hx));
+        break;
+      end
+      gain_next[c]++;
+    end
+  endtask
+
+  // CARRIER_ENABLE at 0 across a slot boundary and then for idle cycles,
+  // then all carriers enabled again. The slot offered while the mask is 0 and
+  // the first slot after the enable are each sent whole or left out, and
+  // every later slot is sent whole.
+  int idle_users[$] = '{1, 2, 3};
+  int idle_lengths[$] = '{3000, 9000, 24000};
+
+  task automatic enable_after_idle(int idle, logic [15:0] slot);
+    logic [31:0] value;
+    int outcome;
+    bit optional[$];
+
+    allow_cycles(idle + (SLOTS_AFTER_ENABLE + 4) * SLOT_CYCLES);
+    apply_reset(CORE);
+    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+    discard_slot(slot - 16'd1);
+    captured_results.delete();
+    captured_gains.delete();
+    captured_gain_at.delete();
+    capture_outputs = 1'b1;
+
+    // the join slot, then one slot with the mask at 0
+    offer_all(idle_users, slot);
+    optional.push_back(1'b0);
+    write_register(CARRIER_ENABLE, 32'h00);
+    offer_all(idle_users, slot + 16'd1);
+    optional.push_back(1'b1);
+    repeat (idle)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    write_register(CARRIER_ENABLE, 32'hff);
+    for (int index = 0; index < SLOTS_AFTER_ENABLE; index++) begin
+      offer_all(idle_users, slot + 16'(2 + index));
+      optional.push_back(index == 0);
+    end
+    repeat (500)
+      @(posedge clk);
+    capture_outputs = 1'b0;
+
+    check_slots($sformatf("CARRIER_ENABLE at 0 for a slot and %0d idle cycles", idle), slot, optional, idle_users);
+    $display("bench: CARRIER_ENABLE at 0 for a slot and %0d idle cycles: %0d result and %0d gain words from slots %h to %h",
+             idle, captured_results.size(), captured_gains.size(), slot, slot + 16'(1 + SLOTS_AFTER_ENABLE));
+  endtask
+
+  // A carrier disabled after a core reset and enabled while the join waits
+  // for a late slot marker of another carrier. The carrier is enabled when
+  // the join makes the slot the head slot, so all its words are sent.
+  int join_users[$] = '{0, 1, 2, 100, 200};
+
+  task automatic enable_during_join(int disabled, int late, int delay, int wait_cycles, logic [15:0] slot);
+    logic [31:0] value;
+    int outcome;
+    int done;
+    longint marked;
+    longint acknowledged;
+    longint closed;
+    string what;
+
+    allow_cycles(wait_cycles + 3 * SLOT_CYCLES);
+    apply_reset(CORE);
+    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+    write_register(CARRIER_ENABLE, 32'hff & ~(32'h1 << disabled));
+    discard_slot(slot - 16'd1);
+    captured_results.delete();
+    captured_gains.delete();
+    captured_gain_at.delete();
+    capture_outputs = 1'b1;
+
+    // the slot, with the marker of one carrier held back
+    done = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      fork
+        automatic int k = c;
+        begin
+          if (k == late) begin
+            foreach (join_users[index])
+              offer(k, srs_beat(join_users[index]));
+            beat_valid[k] = 1'b0;
+          end else begin
+            offer_slot(k, join_users, slot);
+          end
+          done++;
+        end
+      join_none
+    while (done < CARRIERS)
+      @(posedge clk);
+    marked = cycle;
+    fork
+      begin
+        repeat (delay)
+          @(posedge clk);
+        #(DRIVE_DELAY);
+        write_register(CARRIER_ENABLE, 32'hff);
+        acknowledged = cycle;
+      end
+      begin
+        repeat (wait_cycles)
+          @(posedge clk);
+        #(DRIVE_DELAY);
+        offer(late, slot_end(slot));
+        beat_valid[late] = 1'b0;
+      end
+    join
+    closed = cycle;
+    while ((captured_results.size() < CARRIERS * join_users.size() || captured_gains.size() < CARRIERS * join_users.size())
+           && cycle - closed < 2 * SLOT_CYCLES)
+      @(posedge clk);
+    repeat (300)
+      @(posedge clk);
+    capture_outputs = 1'b0;
+
+    what = $sformatf("carrier %0d enabled %0d cycles after the markers while the join waited for carrier %0d", disabled, delay,
+                     late);
+    if (acknowledged - marked > wait_cycles / 2)
+      fail($sformatf("%s: the enable was acknowledged %0d cycles after the markers", what, acknowledged - marked));
+    check_slots(what, slot, '{1'b0}, join_users);
+    $display("bench: %s: %0d result and %0d gain words", what, captured_results.size(), captured_gains.size());
+  endtask
+
   task automatic power_up();
     shadow[int'(CARRIER_ENABLE)] = 32'hff;
     shadow[int'(TARGET_POWER)] = TARGET_POWER_RESET;
@@ -2015,6 +2290,9 @@ module upe_tb;
         steps = '{CUT, SWEEP, CUT, PASS};
         resets = '{BOTH, BOTH, BOTH, 0};
       end
+      "enable": begin
+        steps = '{JOIN_ENABLE, MASK_IDLE};
+      end
       "regs": begin
         steps = '{MAP, CUT, JOIN, BACKLOG};
         resets = '{0, CORE, CORE, 0};
@@ -2039,6 +2317,8 @@ module upe_tb;
       int start [CARRIERS];
       logic [15:0] join_slot;
       string name;
+      logic [31:0] value;
+      int outcome;
 
       name = names.size() > index ? names[index] : "resets";
       if (steps[index] == MAP) begin
@@ -2063,6 +2343,19 @@ module upe_tb;
       if (steps[index] == RACE) begin
         allow_cycles(100000);
         disable_race();
+        continue;
+      end
+      if (steps[index] == JOIN_ENABLE) begin
+        register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+        hold_users('{0, 1, 2, 3, 100, 200});
+        enable_during_join(3, 6, 300, 5000, 16'h0e70);
+        enable_during_join(6, 1, 300, 2000, 16'h0e78);
+        enable_during_join(0, 7, 40, 2000, 16'h0e80);
+        continue;
+      end
+      if (steps[index] == MASK_IDLE) begin
+        foreach (idle_lengths[trial])
+          enable_after_idle(idle_lengths[trial], 16'h0e90 + 16'(16 * trial));
         continue;
       end
 
