@@ -531,9 +531,13 @@ module shrimp_upe
   logic [7:0]            head_slot;
   logic [10:0]           head_index;
   logic [CARRIERS-1:0]   enable_mask;
+  logic                  floor_valid;
   logic [CARRIERS-1:0]   header_offered;
   logic [CARRIERS*8-1:0] header_slot;
+  logic [CARRIERS-1:0]   header_first;
   logic [CARRIERS-1:0]   header_later;
+  logic                  drain_valid;
+  logic [7:0]            drain_slot;
   logic                  claim_valid;
   logic                  settle_valid;
   logic [6:0]            claim_entry;
@@ -560,9 +564,13 @@ module shrimp_upe
     .head_slot      (head_slot),
     .head_index     (head_index),
     .enable_mask    (enable_mask),
+    .floor_valid    (floor_valid),
     .header_offered (header_offered),
     .header_slot    (header_slot),
+    .header_first   (header_first),
     .header_later   (header_later),
+    .drain_valid    (drain_valid),
+    .drain_slot     (drain_slot),
     .claim_valid    (claim_valid),
     .settle_valid   (settle_valid),
     .claim_entry    (claim_entry),
@@ -637,9 +645,13 @@ module shrimp_upe
     .head_slot      (head_slot),
     .head_index     (head_index),
     .enable_mask    (enable_mask),
+    .floor_valid    (floor_valid),
     .header_offered (header_offered),
     .header_slot    (header_slot),
+    .header_first   (header_first),
     .header_later   (header_later),
+    .drain_valid    (drain_valid),
+    .drain_slot     (drain_slot),
     .claim_valid    (claim_valid),
     .settle_valid   (settle_valid),
     .claim_entry    (claim_entry),

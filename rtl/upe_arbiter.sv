@@ -13,9 +13,13 @@ module upe_arbiter
   input  logic [7:0]             head_slot,
   input  logic [10:0]            head_index,
   input  logic [CARRIERS-1:0]    enable_mask,
+  input  logic                   floor_valid,
   output logic [CARRIERS-1:0]    header_offered,
   output logic [CARRIERS*8-1:0]  header_slot,
+  output logic [CARRIERS-1:0]    header_first,
   output logic [CARRIERS-1:0]    header_later,
+  output logic                   drain_valid,
+  output logic [7:0]             drain_slot,
 
   output logic                   claim_valid,
   output logic                   settle_valid,
@@ -54,6 +58,8 @@ module upe_arbiter
   logic [8:0]          view_user_next;
   logic [8:0]          view_user_edge;
   logic [CARRIERS-1:0] view_mask;
+  logic                view_none;
+  logic                view_floor;
   logic [CARRIERS-1:0] view_from;
 
   always_ff @(posedge clk) begin
@@ -71,6 +77,8 @@ module upe_arbiter
     view_user_next <= {1'b0, head_index[10:3]} + 9'd1;
     view_user_edge <= {1'b0, head_index[10:3]} + 9'd16;
     view_mask <= enable_mask;
+    view_none <= enable_mask == '0;
+    view_floor <= floor_valid;
     for (int c = 0; c < CARRIERS; c++) begin
       view_from[c] <= 3'(c) >= head_index[2:0];
     end
@@ -102,6 +110,10 @@ module upe_arbiter
 
   assign header_offered = seen_offered;
   assign header_slot = seen_slot;
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_first
+    assign header_first[c] = seen_user[c*8 +: 8] == 8'd0;
+  end
 
   // header decode and window test for every link, registered before the grant
   logic [CARRIERS-1:0]   sort_drain;
@@ -156,9 +168,12 @@ module upe_arbiter
     assign later_following = view_from[c] || !view_user_next[8] || user != 8'd0;
     assign later = slot_same ? later_same : (slot_following ? later_following : slot_after);
 
-    // a disabled carrier is drained up to the head slot; records behind the head are drained
+    // a disabled carrier is drained up to the head slot; records behind the head are drained. Before
+    // the join a disabled carrier can still be enabled, so its records are drained only below the
+    // floor, which the head slot then holds, or while no carrier is enabled
     always_ff @(posedge clk) begin
-      sort_drain[c] <= offered && (view_mask[c] ? view_joined && record_old : !view_joined || !slot_after);
+      sort_drain[c] <= offered && (view_mask[c] ? view_joined && record_old
+                                                : (view_joined ? !slot_after : view_none || (view_floor && slot_before)));
       sort_claim[c] <= offered && view_joined && view_mask[c] && record_now && seen_active[c];
       sort_settle[c] <= offered && view_joined && view_mask[c] && record_now && !seen_active[c];
       sort_active[c] <= seen_active[c];
@@ -292,6 +307,23 @@ module upe_arbiter
     if (decide) begin
       claim_entry <= {pick_user, pick_index};
     end
+  end
+
+  // drained slots for the join's floor; the header is still seen in the cycle after its grant
+  logic drain_granted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      drain_granted <= 1'b0;
+      drain_valid <= 1'b0;
+    end else begin
+      drain_granted <= decide && |(pick & sort_drain);
+      drain_valid <= drain_granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_slot <= seen_slot[grant*8 +: 8];
   end
 
   // beats towards the finalizer, registered

@@ -101,7 +101,9 @@ module upe_regs
   assign addr_is_core = (reg_addr[15:2] == 14'h0004) || (reg_addr[15:4] == 12'h002) || (reg_addr[15:3] == 13'h0006)
                      || (reg_addr[15:13] == 3'b001);
   assign port_start = reg_req && !pending && !port_ack;
-  assign issue = port_start && addr_is_core && reg_crossing_sync_n;
+  // the register side and the crossing leave reset up to an edge apart in either order, and a request
+  // issued while pending is still held clear would be issued again at the next edge
+  assign issue = port_start && addr_is_core && reg_crossing_sync_n && reg_rst_sync_n;
   assign interrupted = pending && !reg_crossing_sync_n;
   assign answered = pending && reg_crossing_sync_n && ack_seen == req_toggle;
 

@@ -13,9 +13,13 @@ module upe_reorder
   output logic [7:0]            head_slot,
   output logic [10:0]           head_index,
   output logic [CARRIERS-1:0]   enable_mask,
+  output logic                  floor_valid,
   input  logic [CARRIERS-1:0]   header_offered,
   input  logic [CARRIERS*8-1:0] header_slot,
+  input  logic [CARRIERS-1:0]   header_first,
   input  logic [CARRIERS-1:0]   header_later,
+  input  logic                  drain_valid,
+  input  logic [7:0]            drain_slot,
 
   input  logic                  claim_valid,
   input  logic                  settle_valid,
@@ -47,14 +51,21 @@ module upe_reorder
     return less[0];
   endfunction
 
-  // join after reset: wait for a header on every enabled carrier, then start at the latest slot;
-  // each carrier's slot is picked in one cycle and compared in the next
+  // join after reset or after a slot boundary with no carrier enabled: wait for a header on every
+  // enabled carrier, then start at the latest slot that each of them can still send whole, and not
+  // before the floor; steps 0 to 7 take a carrier's slot and step 8 the floor, each is adjusted in
+  // the next cycle and compared in the one after
   logic       scanning;
-  logic [2:0] scan_carrier;
+  logic [3:0] scan_step;
+  logic       scan_adjust;
+  logic       scan_adjust_final;
   logic       scan_compare;
   logic       scan_final;
   logic [7:0] scan_slot;
+  logic       scan_first;
   logic       scan_enabled;
+  logic [7:0] scan_start;
+  logic       scan_counted;
   logic       scan_have;
   logic [7:0] scan_latest;
   logic       scan_before;
@@ -62,16 +73,40 @@ module upe_reorder
   logic [7:0] scan_next;
 
   always_ff @(posedge clk) begin
-    scan_slot <= header_slot[scan_carrier*8 +: 8];
-    scan_enabled <= enable_mask[scan_carrier];
+    if (scan_step[3]) begin
+      scan_slot <= head_slot;
+      scan_first <= 1'b1;
+      scan_enabled <= floor_valid;
+    end else begin
+      scan_slot <= header_slot[scan_step[2:0]*8 +: 8];
+      scan_first <= header_first[scan_step[2:0]];
+      scan_enabled <= enable_mask[scan_step[2:0]];
+    end
+  end
+
+  // a header past user 0 follows drained or sent records of its slot, so the carrier joins a slot later
+  always_ff @(posedge clk) begin
+    scan_start <= scan_first ? scan_slot : scan_slot + 8'd1;
+    scan_counted <= scan_enabled;
   end
 
   // modulo 256 within half the range, as on the links
-  assign scan_before = scan_slot[7] ^ scan_latest[7] ^ below(scan_slot[6:0], scan_latest[6:0]);
-  assign scan_later = scan_slot != scan_latest && !scan_before;
-  assign scan_next = (scan_enabled && (!scan_have || scan_later)) ? scan_slot : scan_latest;
+  assign scan_before = scan_start[7] ^ scan_latest[7] ^ below(scan_start[6:0], scan_latest[6:0]);
+  assign scan_later = scan_start != scan_latest && !scan_before;
+  assign scan_next = (scan_counted && (!scan_have || scan_later)) ? scan_start : scan_latest;
 
-  assign joining = scanning || scan_compare;
+  assign joining = scanning || scan_adjust || scan_compare;
+
+  // Before the join the head slot holds the floor, the slot after the last head slot, raised to the
+  // slot of each later record drained so that it follows the carriers while none is enabled. The
+  // arbiter drains by a mask up to three cycles old, so the join starts only once the mask has stood
+  // for five cycles, when no header that the scan reads can still be drained under an older mask.
+  localparam int MASK_SETTLE = 4;
+
+  logic       floor_raise;
+  logic [2:0] mask_steady;
+
+  assign floor_raise = floor_valid && drain_valid && !(drain_slot[7] ^ head_slot[7] ^ below(drain_slot[6:0], head_slot[6:0]));
 
   // head of the window
   logic [WINDOW-1:0] claimed;
@@ -171,36 +206,55 @@ module upe_reorder
     if (!rst_sync_n) begin
       joined <= 1'b0;
       scanning <= 1'b0;
+      scan_adjust <= 1'b0;
+      scan_adjust_final <= 1'b0;
       scan_compare <= 1'b0;
       scan_final <= 1'b0;
-      scan_carrier <= 3'd0;
+      scan_step <= 4'd0;
       scan_have <= 1'b0;
       scan_latest <= 8'd0;
       head_slot <= 8'd0;
       head_index <= 11'd0;
       head_next <= 7'd1;
       enable_mask <= '0;
+      mask_steady <= 3'd0;
+      floor_valid <= 1'b0;
     end else if (!joined && !joining) begin
       enable_mask <= carrier_enable;
-      if (enable_mask != '0 && (header_offered & enable_mask) == enable_mask && enable_mask == carrier_enable) begin
+      if (enable_mask != carrier_enable) begin
+        mask_steady <= 3'd0;
+      end else if (mask_steady != 3'(MASK_SETTLE)) begin
+        mask_steady <= mask_steady + 3'd1;
+      end
+      if (enable_mask != '0 && (header_offered & enable_mask) == enable_mask && enable_mask == carrier_enable
+          && mask_steady == 3'(MASK_SETTLE)) begin
         scanning <= 1'b1;
-        scan_carrier <= 3'd0;
+        scan_step <= 4'd0;
         scan_have <= 1'b0;
+      end
+      if (floor_raise) begin
+        head_slot <= drain_slot;
       end
     end else if (joining) begin
       if (scanning) begin
-        scan_carrier <= scan_carrier + 3'd1;
-        if (scan_carrier == 3'(CARRIERS - 1)) begin
+        scan_step <= scan_step + 4'd1;
+        if (scan_step == 4'(CARRIERS)) begin
           scanning <= 1'b0;
         end
       end
-      scan_compare <= scanning;
-      scan_final <= scanning && scan_carrier == 3'(CARRIERS - 1);
+      scan_adjust <= scanning;
+      scan_adjust_final <= scanning && scan_step == 4'(CARRIERS);
+      scan_compare <= scan_adjust;
+      scan_final <= scan_adjust_final;
+      if (floor_raise) begin
+        head_slot <= drain_slot;
+      end
       if (scan_compare) begin
         scan_latest <= scan_next;
-        scan_have <= scan_have || scan_enabled;
+        scan_have <= scan_have || scan_counted;
         if (scan_final) begin
           joined <= 1'b1;
+          floor_valid <= 1'b0;
           head_slot <= scan_next;
           head_index <= 11'd0;
           head_next <= 7'd1;
@@ -216,6 +270,13 @@ module upe_reorder
       if (advance && head_index == 11'h7FF) begin
         head_slot <= head_slot + 8'd1;
         enable_mask <= carrier_enable;
+        // with no carrier enabled the top returns to the join, so that the head does not step on
+        // through slots that no carrier has offered and leave their records behind it
+        if (carrier_enable == '0) begin
+          joined <= 1'b0;
+          floor_valid <= 1'b1;
+          mask_steady <= 3'd0;
+        end
       end else begin
         enable_mask <= enable_mask & carrier_enable;
       end
