@@ -1,7 +1,7 @@
 Shrimp-UPE design review
 ========================
 
-The architecture was reviewed before design work by working concrete cases through it against the requirements. Findings R cover ordinary operation, L limits, errors and mode changes, and B budgets. After the fixes the revised architecture was reviewed again, and its cases are listed as S. The changes after the first routed pass were reviewed in the same way, and their cases are listed as C. The bench cases banks, envelope and recovery and the posted-write figure of regs were added with these changes, and no result of them is recorded yet. Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or physical run that covers it. The runs are named as in the testbench and the run table.
+The architecture was reviewed before design work by working concrete cases through it against the requirements. Findings R cover ordinary operation, L limits, errors and mode changes, and B budgets. After the fixes the revised architecture was reviewed again, and its cases are listed as S. The changes after the first routed pass were reviewed in the same way, and their cases are listed as C. Cases C9 to C11 are faults of the top's RTL found later, each covered by a test that fails on the RTL before its fix. The bench cases banks, envelope and recovery and the posted-write figure of regs were added with these changes, and no result of them is recorded yet. Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or physical run that covers it. The runs are named as in the testbench and the run table.
 
 .. list-table::
    :header-rows: 1
@@ -152,12 +152,35 @@ The architecture was reviewed before design work by working concrete cases throu
      - low
      - The grid derivation counts the M7 segments. M8 and M9 are 2 um straps every 6 um, fed from a 40 um bump array, with two more M7 pairs over the middle of each partition column.
      - the top's ir check on the routed pass's database with the new grid built on it (1.42% on VDD, 1.52% on VSS, ``runs/top_grid.rst``); a top routed with the grid is still to be checked
+   * - C9
+     - ``reg_rst_n`` rises 400 ps before a ``reg_clk`` edge and reaches the register side's synchronizer 800 ps later than the crossing's, so the crossing leaves reset an edge first. A read raised in the first cycle after the rise flips ``req_toggle`` at that edge and again at the next, runs twice on the core side and is acknowledged at once with the previous read's data.
+     - high
+     - A request is issued to the crossing only while both synchronizers are out of reset.
+     - ``make regs-reset-sim`` (the register port alone, with the two releases an edge apart in either order and at the same edge, 96 cases)
+   * - C10
+     - ``CARRIER_ENABLE`` is 0 across a slot boundary. The head skips every position of every slot at one a cycle, so when the carriers are enabled again their records are older than the head and are drained, and up to 127 slots of results are lost without an error bit.
+     - high
+     - At a slot boundary with every carrier disabled the top returns to the join, and the head slot holds a floor that follows the drained records. The join starts no earlier than the floor.
+     - enable (mask 0 for a slot and 3,000 to 24,000 idle cycles, then three slots sent whole)
+   * - C11
+     - A carrier disabled at a core reset is enabled while the join waits for a late carrier. Its records of the join slot that came before the enable were drained, so users 0 to 2 of that carrier are missing from the join slot.
+     - high
+     - Before the join a disabled carrier's records are drained only below the floor, or while no carrier is enabled. The join counts a carrier whose header is past user 0 from the next slot, and starts once the mask has stood for five cycles.
+     - enable (three pairs of carriers, the enable 40 or 300 cycles after the other carriers' markers, every result and gain of the join slot)
 
 An enabled carrier that stops sending slot markers no longer holds the result stream, because a disable now takes effect at the head's position. This was listed among the weaknesses before. The recovery case covers it. The reorder buffer skips a disabled carrier's waiting position only after its enable bit has been clear for two cycles, because the arbiter grants from a mask up to three cycles old. This rule was listed among the weaknesses as untested. The disable race at the end of the empty_disabled run now tests it, and a copy of the RTL without the rule fails there, with carrier 0's granted result sent after carrier 1's.
 
 The kit's model of ``fakeregfile_128x64`` has single-port pins, so the reorder buffer is simulated with a model of its own that has the real write and read ports.
 
 Weaknesses found since the reviews, and not fixed:
+
+- Before the join, while some carrier is enabled, a disabled carrier's records wait unless they
+  are below the floor, so that a carrier enabled before the join keeps the join slot's results.
+  A disabled partition with traffic then overruns if an enabled carrier never offers a header.
+  After the join, and while no carrier is enabled, it does not stall.
+- The floor that the head slot holds after a return to the join follows the drained records with
+  the half-range slot compare. Carriers that stay silent for 128 slots or more with no carrier
+  enabled, and then resume in the earlier half of that range, make the join wait up to 127 slots.
 
 - Runs of one beat read the configuration pair in every cycle and can hold off register and readout
   accesses without bound. The register acknowledge then waits, as specified.

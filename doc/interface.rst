@@ -641,7 +641,7 @@ Resets at the ports
    * - ``reg_rst_n`` low
      - Held at least 4 ``reg_clk`` cycles. No request is acknowledged.
    * - ``reg_rst_n`` rises
-     - The register side and the crossing leave reset three to four ``reg_clk`` edges after the rise. A request raised in the first cycle after the rise waits for the register side and is then served. When the crossing leaves reset one edge after the register side, a request to a core address taken at that edge is rejected as described under Error acknowledge.
+     - The register side and the crossing leave reset three to four ``reg_clk`` edges after the rise. A request raised in the first cycle after the rise waits for the register side and is then served. When the crossing leaves reset one edge before the register side, the request is taken at the register side's first edge out of reset and served once. When the crossing leaves reset one edge after the register side, a request to a core address taken at that edge is rejected as described under Error acknowledge.
 
 Requests that meet
 ------------------
@@ -685,7 +685,7 @@ Requests that meet
    * - register request during a register-port reset
      - Not acknowledged. The host raises it again after the reset.
    * - ``CARRIER_ENABLE`` write during traffic
-     - An enable takes effect when the result head moves to the next slot, and the newly enabled carrier joins there. A disable takes effect in the head slot, at the position where the head stands, also when the head is waiting on that carrier. From there the head skips the carrier's positions whose records have not been granted, and the carrier's records are drained without output. A result whose record was granted before is still sent, in its place in the order. The result stream therefore goes on without a core reset.
+     - An enable takes effect when the result head moves to the next slot, and the newly enabled carrier joins there. When the head reaches the end of a slot with every carrier disabled, no result or gain word is sent until a carrier is enabled, the records of every carrier are drained, and the top joins again as after a core reset. The slot whose readout was under way when the enable was written is then left out, and the next slot is sent whole. A disable takes effect in the head slot, at the position where the head stands, also when the head is waiting on that carrier. From there the head skips the carrier's positions whose records have not been granted, and the carrier's records are drained without output. A result whose record was granted before is still sent, in its place in the order. The result stream therefore goes on without a core reset.
    * - ``TARGET_POWER`` or ``KERNEL_THRESHOLD`` write during finalizing
      - A user whose finalizing starts after ``reg_ack`` uses the new value. A user in progress uses the old or the new value, and the order is free. At the ports, a user whose gain word comes three or more places after a gain word sent after ``reg_ack`` uses the new value (see Gain stream).
    * - write of 1 to a sticky bit and its event in one cycle

@@ -319,14 +319,20 @@ The arbiter grants, round robin, only a carrier whose next record lies in the wi
 Join and enable rules
 ~~~~~~~~~~~~~~~~~~~~~
 
-The head slot is unset after a core reset. The top waits until at least one carrier is enabled and every enabled carrier has offered a header, and it sets the head slot to the largest slot number offered. Slot numbers on the links are 8 bits and are compared modulo 256 within a half range, so slot a is later than slot b when (a - b) mod 256 lies in 1 to 127.
+The head slot is unset after a core reset. The top joins once at least one carrier is enabled, every enabled carrier has offered a header, and ``CARRIER_ENABLE`` has not changed for five cycles. It sets the head slot to the latest slot that every enabled carrier can still send whole. That is the slot of a carrier's header when the header is for user 0, and the slot after it otherwise, because the carrier's earlier records of that slot are gone. The five cycles cover the arbiter's mask copy, which is up to three cycles old, so no header that the join reads can still be drained under an older mask.
+
+When the head reaches the end of a slot with every carrier disabled, the top returns to the join, so that the head does not step on through slots that no carrier has offered. The head slot then holds a floor: the slot after the last head slot, raised to the slot of each later record that is drained. The join starts no earlier than the floor, so the slot whose readout was under way when a carrier was enabled again is left out, and the next slot is sent whole.
+
+Before the join, every record is drained while no carrier is enabled. While some carrier is enabled, a disabled carrier's records are drained only below the floor, since the carrier can still be enabled before the join starts at their slot. Its readout therefore waits until the join, and a disabled partition overruns if an enabled carrier never offers a header.
+
+Slot numbers on the links are 8 bits and are compared modulo 256 within a half range, so slot a is later than slot b when (a - b) mod 256 lies in 1 to 127.
 
 - A record whose slot is older than the head slot is drained: it is granted and dropped.
 - When a carrier's next header is for a slot later than the head slot, that carrier's positions in the head slot are skipped.
 - The carrier enable mask is latched when the head moves to a new slot. A disabled carrier's positions are skipped. After the join its records of the head slot and of older slots are drained, and its records of later slots wait for the head as an enabled carrier's do. A carrier that is enabled again therefore keeps its next slot's results, and a disabled carrier whose readout runs a slot ahead of a held head overruns like the others.
 - A cleared enable bit also takes effect within the head slot, at the position where the head stands, including a position on which the head waits. A position is skipped only after its bit has been clear for two cycles, because the arbiter grants from a copy of the mask that is up to three cycles old. A grant that the old copy still makes in the third cycle is seen as a grant at the head, and its result is sent.
 
-Enabling a carrier therefore does not stall the result stream. The newly enabled carrier joins at the next head slot, and the rules above align it. A carrier that stops sending slot markers holds the head at its next position, and disabling it lets the result stream go on without a core reset.
+While some carrier is enabled, enabling another therefore does not stall the result stream. The newly enabled carrier joins at the next head slot, and the rules above align it. A carrier that stops sending slot markers holds the head at its next position, and disabling it lets the result stream go on without a core reset.
 
 Grant pipeline
 ~~~~~~~~~~~~~~
@@ -346,7 +352,7 @@ A grant therefore rests on the state of its link two cycles earlier and on a hea
 - In the cycle in which a header transfers, its claim or settle is at the reorder buffer, and the head does not skip that position. From the next cycle the position's flag is set.
 - No grant is decided while the join scan runs, nor until the tests have been made with the joined head.
 
-The reorder buffer keeps the claimed, settled and filled flags of the head's entry in registers. In every cycle they are loaded with the flags of the entry that is the head in the next cycle (the same entry, or the next one when the head advances), together with the marks made in the current cycle, so the decision to advance starts from registers. The entry that the head leaves is cleared in the next cycle, which keeps the advance off the 384 flags. No mark reaches that entry sooner, because its next position is 128 positions later and the arbiter's window test sees the head at least one cycle late. The join scan picks one carrier's slot in a cycle and compares it in the next, and takes nine cycles.
+The reorder buffer keeps the claimed, settled and filled flags of the head's entry in registers. In every cycle they are loaded with the flags of the entry that is the head in the next cycle (the same entry, or the next one when the head advances), together with the marks made in the current cycle, so the decision to advance starts from registers. The entry that the head leaves is cleared in the next cycle, which keeps the advance off the 384 flags. No mark reaches that entry sooner, because its next position is 128 positions later and the arbiter's window test sees the head at least one cycle late. The join scan takes one carrier's slot a cycle, and then the floor, adjusts it in the next cycle and compares it in the one after, and takes eleven cycles.
 
 A link gives at most one record every four cycles: the cycle of the decision, the transfer, and two cycles until its next header has been seen. The head passes one position a cycle, a disabled carrier's positions included, so inactive headers pass at one a cycle only while all eight carriers are enabled. An empty slot's readout takes about 2,000 cycles at any mask. The least slot-marker spacing without an overrun is 2,027 cycles for 2,048 headers with eight carriers enabled, 1,909 for 1,024 headers with four, 1,909 with two and 1,875 with one. An active record holds the arbiter for its five beats and one cycle more.
 
@@ -616,7 +622,7 @@ A core reset loses the slot in progress. The accumulators keep their contents, b
 Register crossing reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The register crossing has a reset of its own, which is asserted while either reset input is low. Each domain has one more ``upe_reset_sync`` for it, ``u_reg_crossing_reset`` on ``reg_clk`` and ``u_core_crossing_reset`` on ``clk``, whose input is the AND of ``rst_n`` and ``reg_rst_n``. It asserts in both domains at once and clears both toggles and the core side's command state, so both halves restart with the toggles at 0 and no change in flight. The register side's pending flag, ``reg_ack`` and ``REG_STATUS`` are reset by ``reg_rst_n`` alone. ``REG_STATUS.core_alive`` reads 1 while the register half of the crossing is out of reset.
+The register crossing has a reset of its own, which is asserted while either reset input is low. Each domain has one more ``upe_reset_sync`` for it, ``u_reg_crossing_reset`` on ``reg_clk`` and ``u_core_crossing_reset`` on ``clk``, whose input is the AND of ``rst_n`` and ``reg_rst_n``. It asserts in both domains at once and clears both toggles and the core side's command state, so both halves restart with the toggles at 0 and no change in flight. The register side's pending flag, ``reg_ack`` and ``REG_STATUS`` are reset by ``reg_rst_n`` alone. The two ``reg_clk`` synchronizers of ``reg_rst_n`` (``u_reg_reset`` for the register side and ``u_reg_crossing_reset``) can release an edge apart in either order, so a request is issued to the crossing only while both are out of reset. Issued by the crossing alone, it would flip ``req_toggle`` without setting the pending flag and be issued again at the next edge. ``REG_STATUS.core_alive`` reads 1 while the register half of the crossing is out of reset.
 
 The core half's synchronizer also takes the register half's ``rst_async_n`` into its AND, so the core half leaves reset only after the register half's synchronizer has released. A core reset of the minimum length ends 3.6 ns after it falls, while the register half clears ``req_toggle`` at its second ``reg_clk`` edge, up to 10 ns after the fall. A core half released before that would see the old toggle, execute the request, and execute it a second time when the toggle returned to 0. In the other direction the core half clears ``ack_toggle`` within three ``clk`` cycles of the fall, and the register half acts at its fourth ``reg_clk`` edge at the earliest, so it never sees the old acknowledge. This relies on three ``clk`` periods being shorter than one ``reg_clk`` period.
 
