@@ -206,7 +206,9 @@ Weaknesses found since the reviews, and not fixed:
   every RAM pin, with random initial state, matched the original cycle for cycle. The neighbouring
   mutants (enable stuck at 0, next value stuck at 0) fail every run. No equivalence proof was run,
   so these rest on the argument and the traces, and a black-box bench cannot kill them.
-- Top mutants. The mutant run of commit b4f9492 in a clean clone caught 27 of 30 and 19 of 20, with
+- Top mutants. The CI run of commit f5a79ba in a clean clone, with the mended join and register-port
+  reset and the bench's enable run, caught 27 of 30 and 19 of 20, and its four survivors are the
+  four argued below. The mutant run of commit b4f9492 in a clean clone caught 27 of 30 and 19 of 20, with
   the same draw as the top's sign-off run of commit b65258f (27 of 30 and 15 of 20). Four of that
   run's survivors are now caught by directed steps at the end of two runs. The empty_disabled run
   disables carrier 0 while the head waits at its user 0, one cycle later in each slot, and with the
