@@ -112,3 +112,30 @@ clock slew, worst           49.9 ps
 mutants                     28 of 30, 19 of 20
 bench figures               2000 REs a kcycle, latency 8 to 9 cycles
 ==========================  ===================
+
+Clean-checkout partition of commit 79a51a1 (run rel3)
+-----------------------------------------------------
+
+The machine's build cache was empty at the start of the session that made run ``rel3``, so both
+levels are built again from a fresh clone with an empty HOME and the locked limits beside it.
+``make publish-upe_carrier signoff-upe_carrier`` ran at commit 79a51a1 on its pinned 8 threads,
+beside the test helpers' bench runs. The clone was then moved forward to f5a79ba, the mended top
+RTL, for the top's half (``make publish-shrimp_upe``, then ``make signoff``), which finds the
+partition's stages up to date.
+
+=============================================  ===========  ===========
+stage                                          started      took
+=============================================  ===========  ===========
+platform, partition synthesis to global route  14:53        8 min
+partition detailed route, final                 15:01        38 min
+routed ECO, passes 1, 2 and 3                   15:39        63 min
+partition views, one corner a session           16:42        7 min
+partition sign-off                              16:49        18 min
+=============================================  ===========  ===========
+
+The partition's sign-off says SIGNOFF PASS with 30 groups passed, the lock among them. Its
+figures (``build/signoff/upe_carrier/report.json``) equal run rel2's in every line of the table
+above: setup +1.7 ps at SS, hold +20.5, +16.1 and +12.2 ps at SS, TT and FF, drop 0.61%, power
+30.9 mW, clock slew 49.9 ps, mutants 28 of 30 and 19 of 20, coverage 100% of lines and 97.8% of
+branches. The run took 134 minutes against rel2's 118, the sign-off alone 18 minutes against 10,
+with the bench runs of the top beside it.

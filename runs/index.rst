@@ -76,6 +76,7 @@ rel2, make signoff         part.   sign-off (25)    +1.7       0.00          +12
 q7, top route              top     final (26)       -67.4      -0.94         -13       1      n/a           flat pilot paths -34.1 ps
 q7e, top ECO               top     ECO route (27)   n/a        n/a           n/a       221    n/a           markers in one spot; stopped
 q8, top                    top     global route     -21.7(GR)  -0.06 (GR)    +6 (28)   n/a    0 edges       pilot margin, slice gates joined
+rel3, make signoff         part.   sign-off (29)    +1.7       0.00          +12 (FF)  0      0 edges       clean clone of 79a51a1
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -115,4 +116,6 @@ router's count in the pass's second route, every marker in a 10 x 8 um spot of t
 between ``u_carrier4`` and ``u_carrier5``, packed with hold cells (``top_place.rst``, run q7's
 route and first ECO pass).
 (28) the placement estimate on the global-routed database.
+(29) the partition's half of the release run in a clean clone, SIGNOFF PASS with the lock, figures equal to run rel2's
+(``clean_signoff.rst``).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.
