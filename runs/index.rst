@@ -77,6 +77,8 @@ q7, top route              top     final (26)       -67.4      -0.94         -13
 q7e, top ECO               top     ECO route (27)   n/a        n/a           n/a       221    n/a           markers in one spot; stopped
 q8, top                    top     global route     -21.7(GR)  -0.06 (GR)    +6 (28)   n/a    0 edges       pilot margin, slice gates joined
 rel3, make signoff         part.   sign-off (29)    +1.7       0.00          +12 (FF)  0      0 edges       clean clone of 79a51a1
+rel3, top                  top     global route     -34.2(GR)  -0.30 (GR)    n/a       n/a    0 edges       f5a79ba, the mended RTL
+rel3, top route            top     final (30)       -70.8      -1.33         -21       0      n/a           flat pilot paths -10.0 ps
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -118,4 +120,5 @@ route and first ECO pass).
 (28) the placement estimate on the global-routed database.
 (29) the partition's half of the release run in a clean clone, SIGNOFF PASS with the lock, figures equal to run rel2's
 (``clean_signoff.rst``).
+(30) the flow's extraction of the routed top, before any ECO pass; DRC the router's count (``top_place.rst``).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.
