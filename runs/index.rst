@@ -79,6 +79,7 @@ q8, top                    top     global route     -21.7(GR)  -0.06 (GR)    +6 
 rel3, make signoff         part.   sign-off (29)    +1.7       0.00          +12 (FF)  0      0 edges       clean clone of 79a51a1
 rel3, top                  top     global route     -34.2(GR)  -0.30 (GR)    n/a       n/a    0 edges       f5a79ba, the mended RTL
 rel3, top route            top     final (30)       -70.8      -1.33         -21       0      n/a           flat pilot paths -10.0 ps
+rel3e, top ECO pass 1      top     ECO route (31)   -58.2      -0.22         +8        0      n/a           reset path into a slice gate
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -121,4 +122,5 @@ route and first ECO pass).
 (29) the partition's half of the release run in a clean clone, SIGNOFF PASS with the lock, figures equal to run rel2's
 (``clean_signoff.rst``).
 (30) the flow's extraction of the routed top, before any ECO pass; DRC the router's count (``top_place.rst``).
+(31) the flow's extraction after the first ECO pass, with the flow's constraints (pilot inputs 50 ps tighter); DRC the router's count.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

@@ -144,8 +144,11 @@ and `runs/` the record of every run that decided something):
   marker. On the flow's extraction it misses setup by 70.8 ps at SS and hold by 20.5 ps, on the
   top's own paths (hold buffers from the tree's repair on a slice select and on the gain slice's
   input). Flat timing of that database reads -10.0 ps on the worst pilot path, where run q7 read
-  -34.1 ps (`runs/top_place.rst`, run rel3). Its ECO passes, its sign-off and the own checks on it
-  had not ended when this was written, so the top of the current RTL is not signed off. Pass q6j
+  -34.1 ps (`runs/top_place.rst`, run rel3). Its first ECO pass routed to no marker and left
+  -58.2 ps of setup on the flow's extraction, on a reset path into a link slice's clock-gate
+  enable whose clock arrives about 290 ps ahead of the reset synchronizer's, with hold met. Its
+  second ECO pass, its sign-off and the own checks on it had not ended when this was written, so
+  the top of the current RTL is not signed off. Pass q6j
   remains the result of commit 741b2af's flow on the RTL before f5a79ba.
 - `make signoff` from a clean clone (run rel1 of d45e074) reproduces the partition and the top's
   global route of run q6 exactly; it was stopped in the top's detailed route, since the top's
