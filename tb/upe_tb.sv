@@ -67,6 +67,7 @@ module upe_tb;
   localparam int RACE = 7;
   localparam int JOIN_ENABLE = 8;
   localparam int MASK_IDLE = 9;
+  localparam int MASK_SILENCE = 10;
 
   // pilot beat
   localparam int BEAT_BITS = 65;
@@ -2132,6 +2133,66 @@ module upe_tb;
              idle, captured_results.size(), captured_gains.size(), slot, slot + 16'(1 + SLOTS_AFTER_ENABLE));
   endtask
 
+  // CARRIER_ENABLE at 0 across two slot boundaries, then a front end that is
+  // silent for a number of slots, whose slot numbers jump by that number. The
+  // enable is written after the silence with no readout under way, so the
+  // first slot after it is sent whole whatever the jump is. Jumps of 140 and
+  // 200 put the new slots behind the head slot's floor in the modulo 256
+  // compare, and jumps of 100 and 300 do not.
+  localparam int SILENCE_IDLE = 5000;
+  localparam int ENABLE_SETTLE = 2000;
+  int silent_users[$] = '{5, 6};
+  int silent_jumps[$] = '{100, 140, 200, 300};
+
+  task automatic enable_after_silence(int silent, logic [15:0] slot);
+    logic [31:0] value;
+    int outcome;
+    logic [15:0] resumed;
+    string what;
+
+    allow_cycles(SILENCE_IDLE + ENABLE_SETTLE + (SLOTS_AFTER_ENABLE + 5) * SLOT_CYCLES);
+    apply_reset(CORE);
+    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+    discard_slot(slot - 16'd1);
+    repeat (SLOT_CYCLES)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    captured_results.delete();
+    captured_gains.delete();
+    captured_gain_at.delete();
+    capture_outputs = 1'b1;
+
+    // the join slot, then two slots with the mask at 0 and the silence
+    what = $sformatf("CARRIER_ENABLE at 0 for two slots and %0d silent slots", silent);
+    offer_all(silent_users, slot);
+    write_register(CARRIER_ENABLE, 32'h00);
+    offer_all(silent_users, slot + 16'd1);
+    offer_all(silent_users, slot + 16'd2);
+    repeat (SILENCE_IDLE)
+      @(posedge clk);
+    check_slots($sformatf("%s, before the enable", what), slot, '{1'b0}, silent_users);
+    captured_results.delete();
+    captured_gains.delete();
+    captured_gain_at.delete();
+
+    // enable with no readout under way
+    #(DRIVE_DELAY);
+    write_register(CARRIER_ENABLE, 32'hff);
+    repeat (ENABLE_SETTLE)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    resumed = slot + 16'(3 + silent);
+    for (int index = 0; index < SLOTS_AFTER_ENABLE; index++)
+      offer_all(silent_users, resumed + 16'(index));
+    repeat (500)
+      @(posedge clk);
+    capture_outputs = 1'b0;
+
+    check_slots($sformatf("%s, after the enable", what), resumed, '{1'b0, 1'b0, 1'b0}, silent_users);
+    $display("bench: %s: %0d result and %0d gain words from slots %h to %h", what, captured_results.size(),
+             captured_gains.size(), resumed, resumed + 16'(SLOTS_AFTER_ENABLE - 1));
+  endtask
+
   // A carrier disabled after a core reset and enabled while the join waits
   // for a late slot marker of another carrier. The carrier is enabled when
   // the join makes the slot the head slot, so all its words are sent.
@@ -2291,7 +2352,7 @@ module upe_tb;
         resets = '{BOTH, BOTH, BOTH, 0};
       end
       "enable": begin
-        steps = '{JOIN_ENABLE, MASK_IDLE};
+        steps = '{JOIN_ENABLE, MASK_IDLE, MASK_SILENCE};
       end
       "regs": begin
         steps = '{MAP, CUT, JOIN, BACKLOG};
@@ -2356,6 +2417,13 @@ module upe_tb;
       if (steps[index] == MASK_IDLE) begin
         foreach (idle_lengths[trial])
           enable_after_idle(idle_lengths[trial], 16'h0e90 + 16'(16 * trial));
+        continue;
+      end
+      if (steps[index] == MASK_SILENCE) begin
+        register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+        hold_users(silent_users);
+        foreach (silent_jumps[trial])
+          enable_after_silence(silent_jumps[trial], 16'h0f00 + 16'(16 * trial));
         continue;
       end
 
