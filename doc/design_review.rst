@@ -167,6 +167,11 @@ The architecture was reviewed before design work by working concrete cases throu
      - high
      - Before the join a disabled carrier's records are drained only below the floor, or while no carrier is enabled. The join counts a carrier whose header is past user 0 from the next slot, and starts once the mask has stood for five cycles.
      - enable (three pairs of carriers, the enable 40 or 300 cycles after the other carriers' markers, every result and gain of the join slot)
+   * - C12
+     - ``CARRIER_ENABLE`` is 0 across two slot boundaries, and the front end is then silent for 128 to 255 slots. The floor stays at the slot after the last head slot, looks later than the slot with which the carriers resume, and the head is set to it. The carriers' records then look older than the head and are drained, and the results of up to 128 slots are lost without an error bit.
+     - high
+     - The floor is dropped after 4,096 cycles in which no carrier offers a record and none is drained, and the join then starts as after a core reset.
+     - enable (mask 0 for two slots, a silence of 100 to 300 slot numbers, then the first slot after the enable and the next ones sent whole)
 
 An enabled carrier that stops sending slot markers no longer holds the result stream, because a disable now takes effect at the head's position. This was listed among the weaknesses before. The recovery case covers it. The reorder buffer skips a disabled carrier's waiting position only after its enable bit has been clear for two cycles, because the arbiter grants from a mask up to three cycles old. This rule was listed among the weaknesses as untested. The disable race at the end of the empty_disabled run now tests it, and a copy of the RTL without the rule fails there, with carrier 0's granted result sent after carrier 1's.
 
@@ -178,9 +183,12 @@ Weaknesses found since the reviews, and not fixed:
   are below the floor, so that a carrier enabled before the join keeps the join slot's results.
   A disabled partition with traffic then overruns if an enabled carrier never offers a header.
   After the join, and while no carrier is enabled, it does not stall.
-- The floor that the head slot holds after a return to the join follows the drained records with
-  the half-range slot compare. Carriers that stay silent for 128 slots or more with no carrier
-  enabled, and then resume in the earlier half of that range, make the join wait up to 127 slots.
+- Once the floor is dropped, the join no longer knows the last head slot. If every carrier enabled
+  for the join offers user 0 of the head slot in which the last carrier was disabled, because its
+  readout of that slot starts 4,096 cycles or more after the last record, that slot is sent from
+  user 0 for those carriers, after the words of other carriers in the same slot that were sent
+  before the disable. The order {slot, user, carrier} then does not hold across the return to the
+  join. No test covers this case.
 
 - Runs of one beat read the configuration pair in every cycle and can hold off register and readout
   accesses without bound. The register acknowledge then waits, as specified.

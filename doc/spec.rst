@@ -321,7 +321,9 @@ Join and enable rules
 
 The head slot is unset after a core reset. The top joins once at least one carrier is enabled, every enabled carrier has offered a header, and ``CARRIER_ENABLE`` has not changed for five cycles. It sets the head slot to the latest slot that every enabled carrier can still send whole. That is the slot of a carrier's header when the header is for user 0, and the slot after it otherwise, because the carrier's earlier records of that slot are gone. The five cycles cover the arbiter's mask copy, which is up to three cycles old, so no header that the join reads can still be drained under an older mask.
 
-When the head reaches the end of a slot with every carrier disabled, the top returns to the join, so that the head does not step on through slots that no carrier has offered. The head slot then holds a floor: the slot after the last head slot, raised to the slot of each later record that is drained. The join starts no earlier than the floor, so the slot whose readout was under way when a carrier was enabled again is left out, and the next slot is sent whole.
+When the head reaches the end of a slot with every carrier disabled, the top returns to the join, so that the head does not step on through slots that no carrier has offered. The head slot then holds a floor: the slot after the last head slot, raised to the slot of each later record that is drained. The join starts no earlier than the floor, so the head slot in which the last carrier was disabled and the slot whose readout was under way when a carrier was enabled again are left out, and the next slot is sent whole.
+
+The floor is dropped after 4,096 cycles in which no carrier offers a record and none is drained, and the join then starts as after a core reset. While every carrier is disabled the front end may send no slot marker, and its slot numbers move on with time. After a silence of 128 slots or more a floor would look later than every slot that the carriers offer, and the join would hold the head at it until the slot numbers came round. A readout that is drained offers its records far less than 4,096 cycles apart, except where runs of one beat hold it off (design review, Weaknesses), so the floor stays while the records of the last slots arrive.
 
 Before the join, every record is drained while no carrier is enabled. While some carrier is enabled, a disabled carrier's records are drained only below the floor, since the carrier can still be enabled before the join starts at their slot. Its readout therefore waits until the join, and a disabled partition overruns if an enabled carrier never offers a header.
 

@@ -108,6 +108,24 @@ module upe_reorder
 
   assign floor_raise = floor_valid && drain_valid && !(drain_slot[7] ^ head_slot[7] ^ below(drain_slot[6:0], head_slot[6:0]));
 
+  // The floor is dropped once no record has been offered or drained for 4,096 cycles. A silence of
+  // the front end can move the slot numbers on by half their range or more, and a floor kept
+  // across it would then look later than every slot the carriers offer.
+  localparam int QUIET_BITS = 12;
+
+  logic [QUIET_BITS-1:0] quiet_count;
+  logic                  quiet;
+
+  assign quiet = &quiet_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || drain_valid || header_offered != '0) begin
+      quiet_count <= '0;
+    end else if (!quiet) begin
+      quiet_count <= quiet_count + QUIET_BITS'(1);
+    end
+  end
+
   // head of the window
   logic [WINDOW-1:0] claimed;
   logic [WINDOW-1:0] settled;
@@ -234,6 +252,9 @@ module upe_reorder
       end
       if (floor_raise) begin
         head_slot <= drain_slot;
+      end
+      if (quiet) begin
+        floor_valid <= 1'b0;
       end
     end else if (joining) begin
       if (scanning) begin
