@@ -806,7 +806,7 @@ write-back          426.8 to 439.0, 114.3 to 130.3              ``u_wb_slice``  
 
 T_N and T_S are left to the timing-driven placer. Moving their groups into their boxes as well left their logic spread between the boxes and the west column, and the placed WNS fell from -161 ps to -744 ps. The global placer cannot take the boxes as regions (it reads their free area as negative), so no box is a placement region in the database. Left alone, the placer drew T_N's and T_S's logic into the corridor and the east row channels, towards the links, and after the tree the corridor held cells on 73 to 78% of its area while T_N held 23% and T_S 3%. During global placement the corridor and the east column's row channels are therefore partial blockages that take cells on at most 35% of their area (``flow/shrimp_upe/place_limits.tcl``). They are removed before the slices move in, because the legalizer takes every blockage as full. At 35% the corridor ends at 50 to 54% after the tree, T_N at 35% and T_S at 25%, with setup and hold met after the tree's repair. At 20% the repair after the tree stopped at -187 ps (project record "Top placement, buffering and clock trunk", runs q1 to q3). An 8 um square of T_N beside the corridor's north end takes at most 35% as well, because every link from the corridor turns into T_N there, and after the tree of run q5 its cells covered about 84% of the free area, where all of the router's last markers lay. With the limit the same box held half the cells after the tree (run q6).
 
-Long top nets are buffered at placement, and no repair follows the global route. The wire estimate of the top (``flow/hooks/set_rc.tcl``) takes the layer mix that the global route gives nets of over 100 um (M2, M4 and M6 across, M3, M5 and M7 up) and its guides' length, 1.24 times the pins' half perimeter. A second repair puts a repeater at least every 120 um of estimated wire, with 20% margins on slew and capacitance, because the router takes top nets around the partitions. The partitions' timing views give their inputs no slew limit, so the flow holds the whole design, partition pins included, to the cells' 320 ps, and timing repair after the clock tree keeps the repeaters of placement. Before it, a setup repair works to 40 ps of slack, because the worst path of run q3 lost 63 ps between the global route's estimate and sign-off's extraction of the detailed route. The hold repair that follows keeps the flow's setup margin of 0.
+Long top nets are buffered at placement, and no repair follows the global route. Before that repair the clock-gate enables of the top are moved off the core reset's net onto a branch of their own at the synchronizer, one net for each polarity (``flow/shrimp_upe/reset_branch.tcl``). A gate's clock pin sits one or two tree levels ahead of the registers it feeds, so the reset has less time into a gate enable than into a register, and with one shared reset tree the path into a slice's gate enable was the top's worst after run rel3's first ECO pass (-58.2 ps at SS behind 14 repeaters). With the branch, run d1 (the current RTL on views written from the partition's clock-tree database) read +48.6 ps on that path at global route. The wire estimate of the top (``flow/hooks/set_rc.tcl``) takes the layer mix that the global route gives nets of over 100 um (M2, M4 and M6 across, M3, M5 and M7 up) and its guides' length, 1.24 times the pins' half perimeter. A second repair puts a repeater at least every 120 um of estimated wire, with 20% margins on slew and capacitance, because the router takes top nets around the partitions. The partitions' timing views give their inputs no slew limit, so the flow holds the whole design, partition pins included, to the cells' 320 ps, and timing repair after the clock tree keeps the repeaters of placement. Before it, a setup repair works to 40 ps of slack, because the worst path of run q3 lost 63 ps between the global route's estimate and sign-off's extraction of the detailed route. The hold repair that follows keeps the flow's setup margin of 0.
 
 The global router counts the M8 straps above its top layer as blockages of M7, which left M7 under the top's M8 grid without capacity (675,922 M7 resources against 1,618,602 with M8 in the range, project record "Top placement, buffering and clock trunk"). The flow therefore gives the global router the range M2 to M8 with no capacity on M8, so no signal is routed there, and sets the range back to M2 to M7 before the detailed router. With M7 counted in full, the global route of the changed RTL still overflowed horizontally in the row channels. Three changes let it end without overflow (project record "Top placement, buffering and clock trunk", runs o1 to o2n). The top routes across the partitions in their free M6 tracks (Floorplan). The row slices of carriers 2 and 3 stand in different channels, because their links together overflowed the south channel east of the slices, where the placer also puts the register port's link registers. The top's clock nets are routed with the default rule, because with the tree's non-default rules the global router restarts its iterations once for each congested clock net. Keeping T_N and T_S in their boxes, or the register port's link registers in T_S, crowded T_S and the corridor (runs p2 and o3), so those registers are left to the placer.
 

@@ -34,10 +34,12 @@ export SCAN_CHAINS = clk:3 reg_clk:1
 export SCAN_PORT_OFFSET = 32
 export SCAN_EXCLUDE = *_sync.sync_meta* *_sync.q*
 
-# placement; the top's registers by region, long nets buffered before the tree
+# placement; the top's registers by region, the clock-gate enables on a reset
+# branch of their own, long nets buffered before the tree
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/shrimp_upe/place_limits.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/shrimp_upe/regions.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/shrimp_upe/reset_branch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/shrimp_upe/place_repair.tcl
 
 # clock tree from a trunk that ends at the centre of the partitions; timing
