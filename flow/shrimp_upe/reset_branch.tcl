@@ -79,7 +79,9 @@ foreach polarity {0 1} master_name {BUFx4f_ASAP7_75t_L INVx3_ASAP7_75t_L} {
     continue
   }
   set master [$db findMaster $master_name]
-  set driver [odb::dbInst_create $block $master reset_gate_branch_$polarity]
+  # the driver's name differs from its net's, since a SPEF node name net:index would
+  # otherwise read as a pin of the instance
+  set driver [odb::dbInst_create $block $master reset_gate_driver_$polarity]
   set net [odb::dbNet_create $block reset_gate_branch_$polarity]
   $net setSigType SIGNAL
   [$driver findITerm A] connect $source_net
