@@ -139,3 +139,24 @@ above: setup +1.7 ps at SS, hold +20.5, +16.1 and +12.2 ps at SS, TT and FF, dro
 30.9 mW, clock slew 49.9 ps, mutants 28 of 30 and 19 of 20, coverage 100% of lines and 97.8% of
 branches. The run took 134 minutes against rel2's 118, the sign-off alone 18 minutes against 10,
 with the bench runs of the top beside it.
+
+Run rel4: the partition again on an empty build cache
+------------------------------------------------------
+
+The build cache was empty again at the start of the session that made run ``rel4``.
+``make publish-upe_carrier`` ran in the project's checkout at commit 8a04b12 (the partition's
+sources and flow are those of 79a51a1) on its pinned 8 threads, beside a diagnostic top run and
+the top's bench, and ``make signoff-upe_carrier`` followed on the published results. The top's
+half ran in a fresh clone of 4846f65 with the partition's build copied in (``top_place.rst``,
+run rel4).
+
+=============================================  ===========  ===========
+stage                                          started      took
+=============================================  ===========  ===========
+partition, publish to views                     21:58        109 min
+partition sign-off                              23:48        11 min
+=============================================  ===========  ===========
+
+The sign-off says SIGNOFF PASS with 30 groups passed, the lock among them, with setup +1.7 ps at
+SS, hold +12.2 ps at FF, power 30.95 mW, mutants 28 of 30 and 19 of 20, the same figures as runs
+rel2 and rel3.

@@ -80,6 +80,7 @@ rel3, make signoff         part.   sign-off (29)    +1.7       0.00          +12
 rel3, top                  top     global route     -34.2(GR)  -0.30 (GR)    n/a       n/a    0 edges       f5a79ba, the mended RTL
 rel3, top route            top     final (30)       -70.8      -1.33         -21       0      n/a           flat pilot paths -10.0 ps
 rel3e, top ECO pass 1      top     ECO route (31)   -58.2      -0.22         +8        0      n/a           reset path into a slice gate
+rel4, make signoff         part.   sign-off (33)    +1.7       0.00          +12 (FF)  0      0 edges       8a04b12, empty build cache
 d1, top                    top     final (32)       -50.8      n/a           -45       1      0 edges       reset branch; GR -7.7 ps
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
@@ -125,4 +126,5 @@ route and first ECO pass).
 (30) the flow's extraction of the routed top, before any ECO pass; DRC the router's count (``top_place.rst``).
 (31) the flow's extraction after the first ECO pass, with the flow's constraints (pilot inputs 50 ps tighter); DRC the router's count.
 (32) diagnostic run of 88e1549 with the reset branch for the gate enables, on partition views written from the partition's clock-tree database; the flow's extraction before any ECO pass, with 1,001 SPEF nodes of the branch's nets dropped (``top_place.rst``, run d1); DRC the router's count.
+(33) the partition's publish and sign-off on an empty build cache, SIGNOFF PASS with the lock, figures equal to run rel3's (``clean_signoff.rst``).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

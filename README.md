@@ -14,11 +14,14 @@ the reorder buffer (`fakeregfile_128x64`) and the register port. The memory rele
 The design is **not signed off as a whole**. The partition `upe_carrier` is closed: its whole
 sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c), and clean
 clones of d45e074 (run rel1), ac5c68d (run rel2) and 79a51a1 (run rel3, on an empty build cache)
-rebuilt it and passed again. The top's RTL changed at commit f5a79ba (a request issued only once
+rebuilt it and passed again, as did run rel4's rebuild of 8a04b12 on an empty build cache, with the
+same figures. The top's RTL changed at commit f5a79ba (a request issued only once
 both reset synchronizers of the register port have released, a return to the join when no carrier
 is enabled at a slot boundary, and a join that starts at a slot that every enabled carrier can send
-whole), and the top of that RTL has not been signed off; run rel3 lays it out (see Status). The
-figures below for the top are those of the RTL before that change. That top `shrimp_upe` was routed and through
+whole) and at 88e1549 (the join's floor dropped after 4,096 cycles without a record, so that a
+silence of the front end cannot hold the head). The top of that RTL has not been signed off; run
+rel4 lays it out (see Status). The
+figures below for the top are those of the RTL before these changes. That top `shrimp_upe` was routed and through
 two ECO passes (run q6 with passes q6i and q6j, commit 741b2af's flow on 14 threads,
 `runs/top_place.rst`), and its whole sign-off run says SIGNOFF PASS with 29 groups passed: setup
 +5.1 ps at SS, hold +8.3 ps at FF, no slew pin over the limit, no routing marker, DRC and LVS
@@ -67,7 +70,7 @@ derated by 10%, so it is an estimate.
 | RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO passes | h; q6j |
 | withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6j |
 | scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 29 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6j; q3 |
-| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value. Top 27 of 30 and 19 of 20 on the mended RTL with the bench's enable run (commit f5a79ba, CI in a clean clone), the same on b4f9492 with the bench's link backlog and disable race, 27 of 30 and 15 of 20 before them; the four survivors are argued in `doc/design_review.rst` | h, partition sign-off; rel2; f5a79ba; b4f9492 |
+| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value. Top 27 of 30 and 19 of 20 on 88e1549 with the enable run's silence step (the same four survivors), and on the mended RTL with the bench's enable run (commit f5a79ba, CI in a clean clone), the same on b4f9492 with the bench's link backlog and disable race, 27 of 30 and 15 of 20 before them; the four survivors are argued in `doc/design_review.rst` | h, partition sign-off; rel2; 88e1549; f5a79ba; b4f9492 |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches; top 99.5% of lines and 98.3% of branches | h, partition sign-off; f5a79ba, CI |
 
 ## RTL freeze
@@ -93,7 +96,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 |---|---|
 | `make` | builds both levels to GDS and publishes results and views under `build/upe_carrier` and `build/shrimp_upe` (netlists, database, GDS, SPEF, SDC, the partition's LEF and Liberty at slow, typical and fast, each written in a session of its own) |
 | `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow; while the top does not route, its step and every step that needs it fail and the partition's steps still run |
-| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (13 minutes for f5a79ba in a clean clone with an empty HOME, beside the top's placement, 15 of 15 steps passing): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, the register port's reset bench, and the latency table of the top's RTL bench |
+| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (12 minutes for 4846f65 in a clean clone with an empty HOME, beside the top's placement, 15 of 15 steps passing): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, the register port's reset bench, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
 | `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs one such pass on the routed top, and the top's results are published from it |
@@ -138,18 +141,17 @@ and `runs/` the record of every run that decided something):
   clock arrival over both levels' registers and derates the partition's own clock. Run q7's first
   ECO pass stopped with 221 router markers in one 10 x 8 um spot, which hold cells filled: the
   two clock gates of the link slice there were clocked 68 ps apart (`runs/top_place.rst`).
-- The top's RTL of commit f5a79ba has been laid out only as far as run rel3's routed database,
-  with the flow of run q8 (the pilot inputs timed 50 ps tighter than sign-off in the flow, each
-  link slice's two clock gates joined on one clock net after the tree). Its route ended with no
-  marker. On the flow's extraction it misses setup by 70.8 ps at SS and hold by 20.5 ps, on the
-  top's own paths (hold buffers from the tree's repair on a slice select and on the gain slice's
-  input). Flat timing of that database reads -10.0 ps on the worst pilot path, where run q7 read
-  -34.1 ps (`runs/top_place.rst`, run rel3). Its first ECO pass routed to no marker and left
-  -58.2 ps of setup on the flow's extraction, on a reset path into a link slice's clock-gate
-  enable whose clock arrives about 290 ps ahead of the reset synchronizer's, with hold met. Its
-  second ECO pass, its sign-off and the own checks on it had not ended when this was written, so
-  the top of the current RTL is not signed off. Pass q6j
-  remains the result of commit 741b2af's flow on the RTL before f5a79ba.
+- The top of the current RTL (88e1549, with the reset branch of the gate enables of 4846f65) is
+  laid out by run rel4, whose route ended with no marker. Before any ECO pass it misses setup by
+  45.1 ps at SS and hold by 14.8 ps on the flow's extraction, and flat timing reads the same
+  figures, on a write-back path of the register port behind three hold buffers of the tree's
+  repair. Its first ECO pass took that path to -18.5 ps with 190 SLVT cells and was still routing
+  when this was written.
+  The top of this RTL is therefore not signed off, and flat timing and the other own checks have
+  not been run on a final top of it. The reset branch took the reset path into a link slice's
+  clock-gate enable, run rel3's worst after its first ECO pass (-58.2 ps), off the list of
+  failing paths (+37.7 ps for the worst gate enable at global route). Pass q6j remains the result
+  of commit 741b2af's flow on the RTL before f5a79ba (`runs/top_place.rst`, runs rel3, d1 and rel4).
 - `make signoff` from a clean clone (run rel1 of d45e074) reproduces the partition and the top's
   global route of run q6 exactly; it was stopped in the top's detailed route, since the top's
   route and ECO take longer than one session. Run rel2, a clean clone of ac5c68d, built the
