@@ -145,8 +145,9 @@ and `runs/` the record of every run that decided something):
   laid out by run rel4, whose route ended with no marker. Before any ECO pass it misses setup by
   45.1 ps at SS and hold by 14.8 ps on the flow's extraction, and flat timing reads the same
   figures, on a write-back path of the register port behind three hold buffers of the tree's
-  repair. Its first ECO pass took that path to -18.5 ps with 190 SLVT cells and was still routing
-  when this was written.
+  repair. Its first ECO pass (225 SLVT cells, 770 cells added, every net routed again, 5 router
+  markers left) brings the flow's extraction to +1.0 ps of setup and -1.9 ps of hold, and its
+  second pass, which repairs hold and keeps the other wires, was running when this was written.
   The top of this RTL is therefore not signed off, and flat timing and the other own checks have
   not been run on a final top of it. The reset branch took the reset path into a link slice's
   clock-gate enable, run rel3's worst after its first ECO pass (-58.2 ps), off the list of
