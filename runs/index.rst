@@ -81,6 +81,9 @@ rel3, top                  top     global route     -34.2(GR)  -0.30 (GR)    n/a
 rel3, top route            top     final (30)       -70.8      -1.33         -21       0      n/a           flat pilot paths -10.0 ps
 rel3e, top ECO pass 1      top     ECO route (31)   -58.2      -0.22         +8        0      n/a           reset path into a slice gate
 rel4, make signoff         part.   sign-off (33)    +1.7       0.00          +12 (FF)  0      0 edges       8a04b12, empty build cache
+rel4, top                  top     global route     -15.0(GR)  -0.21 (GR)    -9 (GR)   n/a    0 edges       4846f65, reset branch
+rel4, top route            top     final (34)       -45.1      -1.33         -15       0      n/a           flat timing the same
+rel4e, top ECO pass 1      top     ECO route (35)   +1.0       0.00          -2        5      n/a           pass 2 not finished
 d1, top                    top     final (32)       -50.8      n/a           -45       1      0 edges       reset branch; GR -7.7 ps
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
@@ -127,4 +130,6 @@ route and first ECO pass).
 (31) the flow's extraction after the first ECO pass, with the flow's constraints (pilot inputs 50 ps tighter); DRC the router's count.
 (32) diagnostic run of 88e1549 with the reset branch for the gate enables, on partition views written from the partition's clock-tree database; the flow's extraction before any ECO pass, with 1,001 SPEF nodes of the branch's nets dropped (``top_place.rst``, run d1); DRC the router's count.
 (33) the partition's publish and sign-off on an empty build cache, SIGNOFF PASS with the lock, figures equal to run rel3's (``clean_signoff.rst``).
+(34) the flow's extraction of the routed top before any ECO pass, and flat timing of both levels on it; DRC the router's count (``top_place.rst``, run rel4).
+(35) the flow's extraction after the first ECO pass and its SLVT swap, with the flow's constraints; DRC the router's count at its 25th iteration; the second pass was still routing when this was written.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.
