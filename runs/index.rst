@@ -84,6 +84,7 @@ rel4, make signoff         part.   sign-off (33)    +1.7       0.00          +12
 rel4, top                  top     global route     -15.0(GR)  -0.21 (GR)    -9 (GR)   n/a    0 edges       4846f65, reset branch
 rel4, top route            top     final (34)       -45.1      -1.33         -15       0      n/a           flat timing the same
 rel4e, top ECO pass 1      top     ECO route (35)   +1.0       0.00          -2        5      n/a           pass 2 not finished
+rel4e2, top ECO pass 2     top     ECO route (36)   n/a        n/a           n/a       804    n/a           route did not converge
 d1, top                    top     final (32)       -50.8      n/a           -45       1      0 edges       reset branch; GR -7.7 ps
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
@@ -131,5 +132,6 @@ route and first ECO pass).
 (32) diagnostic run of 88e1549 with the reset branch for the gate enables, on partition views written from the partition's clock-tree database; the flow's extraction before any ECO pass, with 1,001 SPEF nodes of the branch's nets dropped (``top_place.rst``, run d1); DRC the router's count.
 (33) the partition's publish and sign-off on an empty build cache, SIGNOFF PASS with the lock, figures equal to run rel3's (``clean_signoff.rst``).
 (34) the flow's extraction of the routed top before any ECO pass, and flat timing of both levels on it; DRC the router's count (``top_place.rst``, run rel4).
-(35) the flow's extraction after the first ECO pass and its SLVT swap, with the flow's constraints; DRC the router's count at its 25th iteration; the second pass was still routing when this was written.
+(35) the flow's extraction after the first ECO pass and its SLVT swap, with the flow's constraints; DRC the router's count at its 25th iteration; the second pass's figures are in row rel4e2.
+(36) the router's count at the 25th iteration of the second pass's third route attempt, after two attempts stopped on pins without access (``top_place.rst``, run rel4).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

@@ -148,8 +148,9 @@ and `runs/` the record of every run that decided something):
   repair. Its first ECO pass (225 SLVT cells, 770 cells added, every net routed again, 5 router
   markers left) brings the flow's extraction to +1.0 ps of setup and -1.9 ps of hold. Its second
   pass (232 cells for hold and slew, the other wires kept) twice stopped on a scan-enable pin
-  without an access point, and its third route attempt was running when this was written, so the
-  top's views, its sign-off run and the own checks on it were not run.
+  without an access point, and its third route attempt ended at its 25th iteration with 804
+  markers (end-of-line spacing and shorts on M2 to M6, spread over the die), so that pass must be
+  done again. The top's views, its sign-off run and the own checks on it were not run.
   The top of this RTL is therefore not signed off, and flat timing and the other own checks have
   not been run on a final top of it. The reset branch took the reset path into a link slice's
   clock-gate enable, run rel3's worst after its first ECO pass (-58.2 ps), off the list of
