@@ -685,7 +685,7 @@ Requests that meet
    * - register request during a register-port reset
      - Not acknowledged. The host raises it again after the reset.
    * - ``CARRIER_ENABLE`` write during traffic
-     - An enable takes effect when the result head moves to the next slot, and the newly enabled carrier joins there. When the head reaches the end of a slot with every carrier disabled, no result or gain word is sent until a carrier is enabled, the records of every carrier are drained, and the top joins again as after a core reset. The head slot in which the last carrier was disabled and the slot whose readout was under way when the enable was written are then left out, and the next slot is sent whole. If 4,096 cycles pass before the join in which no carrier offers a record, the top no longer holds the last head slot and joins as after a core reset. The first slot whose readout starts after the enable is then sent whole, whatever the length of the silence, also when it is the head slot in which the last carrier was disabled. A disable takes effect in the head slot, at the position where the head stands, also when the head is waiting on that carrier. From there the head skips the carrier's positions whose records have not been granted, and the carrier's records are drained without output. A result whose record was granted before is still sent, in its place in the order. The result stream therefore goes on without a core reset.
+     - An enable takes effect when the result head moves to the next slot, and the newly enabled carrier joins there. When the head reaches the end of a slot with every carrier disabled, no result or gain word is sent until a carrier is enabled, the records of every carrier are drained, and the top joins again as after a core reset. The head slot in which the last carrier was disabled and the slot whose readout was under way when the enable was written are then left out, and the next slot is sent whole. This holds after a silence of the front end of any length, with one exception that the specification gives (Join and enable rules): a carrier that had not yet sent a slot after the last head slot, and whose slot numbers resume within a few slots of a multiple of 256 slots later, loses its first slots after the silence. A disable takes effect in the head slot, at the position where the head stands, also when the head is waiting on that carrier. From there the head skips the carrier's positions whose records have not been granted, and the carrier's records are drained without output. A result whose record was granted before is still sent, in its place in the order. The result stream therefore goes on without a core reset.
    * - ``TARGET_POWER`` or ``KERNEL_THRESHOLD`` write during finalizing
      - A user whose finalizing starts after ``reg_ack`` uses the new value. A user in progress uses the old or the new value, and the order is free. At the ports, a user whose gain word comes three or more places after a gain word sent after ``reg_ack`` uses the new value (see Gain stream).
    * - write of 1 to a sticky bit and its event in one cycle

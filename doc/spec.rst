@@ -321,11 +321,13 @@ Join and enable rules
 
 The head slot is unset after a core reset. The top joins once at least one carrier is enabled, every enabled carrier has offered a header, and ``CARRIER_ENABLE`` has not changed for five cycles. It sets the head slot to the latest slot that every enabled carrier can still send whole. That is the slot of a carrier's header when the header is for user 0, and the slot after it otherwise, because the carrier's earlier records of that slot are gone. The five cycles cover the arbiter's mask copy, which is up to three cycles old, so no header that the join reads can still be drained under an older mask.
 
-When the head reaches the end of a slot with every carrier disabled, the top returns to the join, so that the head does not step on through slots that no carrier has offered. The head slot then holds a floor: the slot after the last head slot, raised to the slot of each later record that is drained. The join starts no earlier than the floor, so the head slot in which the last carrier was disabled and the slot whose readout was under way when a carrier was enabled again are left out, and the next slot is sent whole.
+When the head reaches the end of a slot with every carrier disabled, the top returns to the join, so that the head does not step on through slots that no carrier has offered. The head slot then holds a floor, the slot after the last head slot. A carrier whose latest header lies before the floor joins no earlier than the floor, so the head slot in which the last carrier was disabled and the slot whose readout was under way when a carrier was enabled again are left out, and the next slot is sent whole.
 
-The floor is dropped after 4,096 cycles in which no carrier offers a record and none is drained, and the join then starts as after a core reset. While every carrier is disabled the front end may send no slot marker, and its slot numbers move on with time. After a silence of 128 slots or more a floor would look later than every slot that the carriers offer, and the join would hold the head at it until the slot numbers came round. A readout that is drained offers its records far less than 4,096 cycles apart, except where runs of one beat hold it off (design review, Weaknesses), so the floor stays while the records of the last slots arrive.
+While every carrier is disabled the front end may send no slot marker, and its slot numbers move on with time. After a silence of 128 slots or more a header compared with the floor would look earlier than it is, so the floor is compared with each carrier's own history instead. For every carrier the arbiter keeps the slot of its latest header and whether that slot lies at or after the head slot. While the head runs, the flag follows the half-range compare with the head slot, and the last slot of a carrier that offers nothing is kept within 64 numbers of the head. Before the join, a carrier that is not ahead becomes ahead when a header arrives whose step from its last slot, modulo 256, is at least the floor's step from that slot. A header of user 0 that follows a later user of the same slot number is taken to be 256 numbers on. A carrier that is ahead stays ahead until the join, because it can never send the last head slot again. The join takes the floor in place of the slot of every enabled carrier that is not ahead.
 
-Before the join, every record is drained while no carrier is enabled. While some carrier is enabled, a disabled carrier's records are drained only below the floor, since the carrier can still be enabled before the join starts at their slot. Its readout therefore waits until the join, and a disabled partition overruns if an enabled carrier never offers a header.
+The step test fails only where a carrier that had not yet offered a slot after the last head slot resumes with slot numbers that fall back on the slots between its last header and the floor, that is after a silence within a few slots of a multiple of 256 slots. The carrier's first slots after the silence are then taken for old slots and drained, up to the distance from its last header to the floor.
+
+Before the join, every record is drained while no carrier is enabled. While some carrier is enabled, a disabled carrier's records are drained only while the carrier is not ahead of the floor, since the carrier can still be enabled before the join starts at their slot. Its readout therefore waits until the join, and a disabled partition overruns if an enabled carrier never offers a header.
 
 Slot numbers on the links are 8 bits and are compared modulo 256 within a half range, so slot a is later than slot b when (a - b) mod 256 lies in 1 to 127.
 
@@ -354,7 +356,7 @@ A grant therefore rests on the state of its link two cycles earlier and on a hea
 - In the cycle in which a header transfers, its claim or settle is at the reorder buffer, and the head does not skip that position. From the next cycle the position's flag is set.
 - No grant is decided while the join scan runs, nor until the tests have been made with the joined head.
 
-The reorder buffer keeps the claimed, settled and filled flags of the head's entry in registers. In every cycle they are loaded with the flags of the entry that is the head in the next cycle (the same entry, or the next one when the head advances), together with the marks made in the current cycle, so the decision to advance starts from registers. The entry that the head leaves is cleared in the next cycle, which keeps the advance off the 384 flags. No mark reaches that entry sooner, because its next position is 128 positions later and the arbiter's window test sees the head at least one cycle late. The join scan takes one carrier's slot a cycle, and then the floor, adjusts it in the next cycle and compares it in the one after, and takes eleven cycles.
+The reorder buffer keeps the claimed, settled and filled flags of the head's entry in registers. In every cycle they are loaded with the flags of the entry that is the head in the next cycle (the same entry, or the next one when the head advances), together with the marks made in the current cycle, so the decision to advance starts from registers. The entry that the head leaves is cleared in the next cycle, which keeps the advance off the 384 flags. No mark reaches that entry sooner, because its next position is 128 positions later and the arbiter's window test sees the head at least one cycle late. The join scan takes one carrier's slot, or the floor, a cycle, adjusts it in the next cycle and compares it in the one after, and takes ten cycles.
 
 A link gives at most one record every four cycles: the cycle of the decision, the transfer, and two cycles until its next header has been seen. The head passes one position a cycle, a disabled carrier's positions included, so inactive headers pass at one a cycle only while all eight carriers are enabled. An empty slot's readout takes about 2,000 cycles at any mask. The least slot-marker spacing without an overrun is 2,027 cycles for 2,048 headers with eight carriers enabled, 1,909 for 1,024 headers with four, 1,909 with two and 1,875 with one. An active record holds the arbiter for its five beats and one cycle more.
 

@@ -536,8 +536,7 @@ module shrimp_upe
   logic [CARRIERS*8-1:0] header_slot;
   logic [CARRIERS-1:0]   header_first;
   logic [CARRIERS-1:0]   header_later;
-  logic                  drain_valid;
-  logic [7:0]            drain_slot;
+  logic [CARRIERS-1:0]   header_ahead;
   logic                  claim_valid;
   logic                  settle_valid;
   logic [6:0]            claim_entry;
@@ -569,8 +568,7 @@ module shrimp_upe
     .header_slot    (header_slot),
     .header_first   (header_first),
     .header_later   (header_later),
-    .drain_valid    (drain_valid),
-    .drain_slot     (drain_slot),
+    .header_ahead   (header_ahead),
     .claim_valid    (claim_valid),
     .settle_valid   (settle_valid),
     .claim_entry    (claim_entry),
@@ -650,8 +648,7 @@ module shrimp_upe
     .header_slot    (header_slot),
     .header_first   (header_first),
     .header_later   (header_later),
-    .drain_valid    (drain_valid),
-    .drain_slot     (drain_slot),
+    .header_ahead   (header_ahead),
     .claim_valid    (claim_valid),
     .settle_valid   (settle_valid),
     .claim_entry    (claim_entry),

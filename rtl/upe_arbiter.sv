@@ -18,8 +18,7 @@ module upe_arbiter
   output logic [CARRIERS*8-1:0]  header_slot,
   output logic [CARRIERS-1:0]    header_first,
   output logic [CARRIERS-1:0]    header_later,
-  output logic                   drain_valid,
-  output logic [7:0]             drain_slot,
+  output logic [CARRIERS-1:0]    header_ahead,
 
   output logic                   claim_valid,
   output logic                   settle_valid,
@@ -53,6 +52,7 @@ module upe_arbiter
   // correct against an older head
   logic                view_joined;
   logic [7:0]          view_slot;
+  logic [7:0]          view_slot_before;
   logic [7:0]          view_slot_next;
   logic [7:0]          view_user;
   logic [8:0]          view_user_next;
@@ -72,6 +72,7 @@ module upe_arbiter
 
   always_ff @(posedge clk) begin
     view_slot <= head_slot;
+    view_slot_before <= view_slot;
     view_slot_next <= head_slot + 8'd1;
     view_user <= head_index[10:3];
     view_user_next <= {1'b0, head_index[10:3]} + 9'd1;
@@ -168,12 +169,64 @@ module upe_arbiter
     assign later_following = view_from[c] || !view_user_next[8] || user != 8'd0;
     assign later = slot_same ? later_same : (slot_following ? later_following : slot_after);
 
+    // Before the join the floor is compared with the carrier's own last slot, not with the header: a
+    // silence of the front end moves the slot numbers on by any amount, and the half-range compare
+    // then places a new slot before the floor. A carrier whose latest header lies before the head slot
+    // is ahead again once a header arrives at least as many numbers after that header as the floor
+    // is, and a header of user 0 that follows later users of the same number is 256 numbers on.
+    logic [7:0] last_slot;
+    logic       last_first;
+    logic       ahead;
+    logic       ahead_next;
+    logic [7:0] step;
+    logic [7:0] step_floor;
+    logic       step_ahead;
+
+    assign step = slot - last_slot;
+    assign step_floor = view_slot - last_slot;
+    assign step_ahead = step == 8'd0 ? header_first[c] && !last_first : step >= step_floor;
+
+    always_comb begin
+      if (offered && (view_joined || sort_joined)) begin
+        ahead_next = !slot_before;
+      end else if (offered) begin
+        ahead_next = ahead || step_ahead;
+      end else if (view_joined && !sort_joined) begin
+        ahead_next = 1'b0;
+      end else if (view_slot != view_slot_before) begin
+        ahead_next = ahead && last_slot != view_slot_before;
+      end else begin
+        ahead_next = ahead;
+      end
+    end
+
+    // a silent carrier's last slot is kept within 64 numbers of the head, so that the step test
+    // stays meaningful however long the head runs without it
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        last_slot <= 8'd0;
+        last_first <= 1'b0;
+        ahead <= 1'b0;
+      end else begin
+        ahead <= ahead_next;
+        if (offered) begin
+          last_slot <= slot;
+          last_first <= header_first[c];
+        end else if (view_joined && !ahead && step_floor > 8'd64) begin
+          last_slot <= view_slot - 8'd64;
+          last_first <= 1'b0;
+        end
+      end
+    end
+
+    assign header_ahead[c] = ahead;
+
     // a disabled carrier is drained up to the head slot; records behind the head are drained. Before
-    // the join a disabled carrier can still be enabled, so its records are drained only below the
-    // floor, which the head slot then holds, or while no carrier is enabled
+    // the join a disabled carrier can still be enabled, so its records are drained only while they
+    // lie before the floor, or while no carrier is enabled
     always_ff @(posedge clk) begin
       sort_drain[c] <= offered && (view_mask[c] ? view_joined && record_old
-                                                : (view_joined ? !slot_after : view_none || (view_floor && slot_before)));
+                                                : (view_joined ? !slot_after : view_none || (view_floor && !ahead_next)));
       sort_claim[c] <= offered && view_joined && view_mask[c] && record_now && seen_active[c];
       sort_settle[c] <= offered && view_joined && view_mask[c] && record_now && !seen_active[c];
       sort_active[c] <= seen_active[c];
@@ -307,23 +360,6 @@ module upe_arbiter
     if (decide) begin
       claim_entry <= {pick_user, pick_index};
     end
-  end
-
-  // drained slots for the join's floor; the header is still seen in the cycle after its grant
-  logic drain_granted;
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      drain_granted <= 1'b0;
-      drain_valid <= 1'b0;
-    end else begin
-      drain_granted <= decide && |(pick & sort_drain);
-      drain_valid <= drain_granted;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    drain_slot <= seen_slot[grant*8 +: 8];
   end
 
   // beats towards the finalizer, registered

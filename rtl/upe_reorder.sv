@@ -18,8 +18,7 @@ module upe_reorder
   input  logic [CARRIERS*8-1:0] header_slot,
   input  logic [CARRIERS-1:0]   header_first,
   input  logic [CARRIERS-1:0]   header_later,
-  input  logic                  drain_valid,
-  input  logic [7:0]            drain_slot,
+  input  logic [CARRIERS-1:0]   header_ahead,
 
   input  logic                  claim_valid,
   input  logic                  settle_valid,
@@ -52,9 +51,9 @@ module upe_reorder
   endfunction
 
   // join after reset or after a slot boundary with no carrier enabled: wait for a header on every
-  // enabled carrier, then start at the latest slot that each of them can still send whole, and not
-  // before the floor; steps 0 to 7 take a carrier's slot and step 8 the floor, each is adjusted in
-  // the next cycle and compared in the one after
+  // enabled carrier, then start at the latest slot that each of them can still send whole. A carrier
+  // whose headers still lie before the floor counts from the floor; steps 0 to 7 take a carrier's
+  // slot, each is adjusted in the next cycle and compared in the one after
   logic       scanning;
   logic [3:0] scan_step;
   logic       scan_adjust;
@@ -71,17 +70,14 @@ module upe_reorder
   logic       scan_before;
   logic       scan_later;
   logic [7:0] scan_next;
+  logic       scan_behind;
+
+  assign scan_behind = floor_valid && !header_ahead[scan_step[2:0]];
 
   always_ff @(posedge clk) begin
-    if (scan_step[3]) begin
-      scan_slot <= head_slot;
-      scan_first <= 1'b1;
-      scan_enabled <= floor_valid;
-    end else begin
-      scan_slot <= header_slot[scan_step[2:0]*8 +: 8];
-      scan_first <= header_first[scan_step[2:0]];
-      scan_enabled <= enable_mask[scan_step[2:0]];
-    end
+    scan_slot <= scan_behind ? head_slot : header_slot[scan_step[2:0]*8 +: 8];
+    scan_first <= scan_behind || header_first[scan_step[2:0]];
+    scan_enabled <= enable_mask[scan_step[2:0]];
   end
 
   // a header past user 0 follows drained or sent records of its slot, so the carrier joins a slot later
@@ -97,34 +93,12 @@ module upe_reorder
 
   assign joining = scanning || scan_adjust || scan_compare;
 
-  // Before the join the head slot holds the floor, the slot after the last head slot, raised to the
-  // slot of each later record drained so that it follows the carriers while none is enabled. The
-  // arbiter drains by a mask up to three cycles old, so the join starts only once the mask has stood
-  // for five cycles, when no header that the scan reads can still be drained under an older mask.
+  // Before the join the head slot holds the floor, the slot after the last head slot. The arbiter
+  // drains by a mask up to three cycles old, so the join starts only once the mask has stood for five
+  // cycles, when no header that the scan reads can still be drained under an older mask.
   localparam int MASK_SETTLE = 4;
 
-  logic       floor_raise;
   logic [2:0] mask_steady;
-
-  assign floor_raise = floor_valid && drain_valid && !(drain_slot[7] ^ head_slot[7] ^ below(drain_slot[6:0], head_slot[6:0]));
-
-  // The floor is dropped once no record has been offered or drained for 4,096 cycles. A silence of
-  // the front end can move the slot numbers on by half their range or more, and a floor kept
-  // across it would then look later than every slot the carriers offer.
-  localparam int QUIET_BITS = 12;
-
-  logic [QUIET_BITS-1:0] quiet_count;
-  logic                  quiet;
-
-  assign quiet = &quiet_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n || drain_valid || header_offered != '0) begin
-      quiet_count <= '0;
-    end else if (!quiet) begin
-      quiet_count <= quiet_count + QUIET_BITS'(1);
-    end
-  end
 
   // head of the window
   logic [WINDOW-1:0] claimed;
@@ -250,26 +224,17 @@ module upe_reorder
         scan_step <= 4'd0;
         scan_have <= 1'b0;
       end
-      if (floor_raise) begin
-        head_slot <= drain_slot;
-      end
-      if (quiet) begin
-        floor_valid <= 1'b0;
-      end
     end else if (joining) begin
       if (scanning) begin
         scan_step <= scan_step + 4'd1;
-        if (scan_step == 4'(CARRIERS)) begin
+        if (scan_step == 4'(CARRIERS - 1)) begin
           scanning <= 1'b0;
         end
       end
       scan_adjust <= scanning;
-      scan_adjust_final <= scanning && scan_step == 4'(CARRIERS);
+      scan_adjust_final <= scanning && scan_step == 4'(CARRIERS - 1);
       scan_compare <= scan_adjust;
       scan_final <= scan_adjust_final;
-      if (floor_raise) begin
-        head_slot <= drain_slot;
-      end
       if (scan_compare) begin
         scan_latest <= scan_next;
         scan_have <= scan_have || scan_counted;
