@@ -68,6 +68,7 @@ module upe_tb;
   localparam int JOIN_ENABLE = 8;
   localparam int MASK_IDLE = 9;
   localparam int MASK_SILENCE = 10;
+  localparam int MASK_LATE = 11;
 
   // pilot beat
   localparam int BEAT_BITS = 65;
@@ -601,12 +602,15 @@ module upe_tb;
   // words taken outside a checked pass, for the directed steps
   bit capture_outputs = 1'b0;
   logic [63:0] captured_results[$];
+  realtime captured_result_at[$];
   logic [31:0] captured_gains[$];
   realtime captured_gain_at[$];
 
   function automatic void take_result(logic [63:0] word);
-    if (capture_outputs)
+    if (capture_outputs) begin
       captured_results.push_back(word);
+      captured_result_at.push_back($realtime);
+    end
     if (!watch_outputs)
       return;
     if (results_seen >= results_check.size())
@@ -2015,7 +2019,6 @@ module upe_tb;
   task automatic check_slots(string what, logic [15:0] first_slot, bit optional[$], int users[$]);
     logic [63:0] results[$];
     logic [31:0] gains [CARRIERS][$];
-    int gain_next [CARRIERS];
     string missing;
     int expected;
     int result_count;
@@ -2066,6 +2069,12 @@ module upe_tb;
       fail($sformatf("%s%s", what, missing));
       return;
     end
+    compare_words(what, results, gains);
+  endtask
+
+  // the captured words against the expected list, the gains by carrier
+  task automatic compare_words(string what, logic [63:0] results[$], logic [31:0] gains [CARRIERS][$]);
+    int gain_next [CARRIERS];
 
     if (captured_results.size() != results.size())
       fail($sformatf("%s: %0d result words, expected %0d", what, captured_results.size(), results.size()));
@@ -2268,6 +2277,267 @@ module upe_tb;
     $display("bench: %s: %0d result and %0d gain words", what, captured_results.size(), captured_gains.size());
   endtask
 
+  // Carrier 0 alone is enabled for a slot whose markers on carriers 1 to 7
+  // come late. Every carrier is disabled once carrier 0's words of the slot
+  // are sent, and carriers 1 to 7 are enabled again long before their
+  // markers, after more than 4,096 silent cycles. The late slot is the head
+  // slot in which the last carrier was disabled, so it gives no word of
+  // carriers 1 to 7, and the two slots after it are sent whole for them.
+  // Cycles are counted from carrier 0's marker of the late slot (T).
+  int late_users[$] = '{1, 2, 3, 4, 5, 6};
+  int late_marker_delays[$] = '{30000, 20000};
+
+  // the writes start here so that they are acknowledged at about T + 300 and T + 12,000
+  localparam int LATE_DISABLE_START = 260;
+  localparam int LATE_ENABLE_START = 11960;
+
+  // Users with the hold flag clear start from a gain of their own. The SRS
+  // beat's log power lies far below TARGET_POWER, so every slot in which a
+  // user is finalized raises its gain by the largest step, up to 127.
+  function automatic logic [7:0] start_gain(int c, int user);
+    return 8'(16 * user + c);
+  endfunction
+
+  function automatic logic [7:0] stepped_gain(int c, int user, int finalized);
+    int error;
+    int step;
+    int gain;
+    error = int'(TARGET_POWER_RESET[15:0]) - int'(SRS_LEVEL);
+    step = error >>> 6;
+    step = step > 15 ? 15 : step < -16 ? -16 : step;
+    gain = int'($signed(start_gain(c, user)));
+    repeat (finalized) begin
+      gain += step;
+      gain = gain > 127 ? 127 : gain < -128 ? -128 : gain;
+    end
+    return 8'(gain);
+  endfunction
+
+  function automatic logic [3:0] stepped_kernel();
+    int angle;
+    angle = int'($signed(SRS_ANGLE));
+    return {SRS_CLASS, 1'(angle < 0 ? -angle > int'(KERNEL_THRESHOLD_RESET) : angle > int'(KERNEL_THRESHOLD_RESET)),
+            1'(angle < 0)};
+  endfunction
+
+  function automatic logic [63:0] stepped_result(logic [15:0] slot, int user, int c, int finalized);
+    return {3'(c), 8'(user), SRS_CLASS, stepped_kernel(), stepped_gain(c, user, finalized), SRS_LEVEL, SRS_ANGLE,
+            slot[6:0]};
+  endfunction
+
+  function automatic logic [31:0] stepped_gain_word(logic [15:0] slot, int user, int c, int finalized);
+    return {3'(c), 8'(user), stepped_gain(c, user, finalized), stepped_kernel(), 1'b0, slot[7:0]};
+  endfunction
+
+  // The captured words of consecutive slots, each sent whole for the
+  // carriers of its mask and for no other carrier, with the gains of unheld
+  // users. A call fails at most four times.
+  task automatic check_masked_slots(string what, logic [15:0] first_slot, logic [7:0] masks[$], int users[$],
+                                    realtime origin);
+    logic [63:0] results[$];
+    logic [31:0] gains [CARRIERS][$];
+    int finalized [CARRIERS];
+    int stray_results;
+    int stray_gains;
+    string first_stray;
+    string missing;
+
+    // words of carriers outside their slot's mask
+    stray_results = 0;
+    stray_gains = 0;
+    first_stray = "";
+    foreach (captured_results[index]) begin
+      int slot_index;
+      int c;
+      slot_index = int'(7'(captured_results[index][6:0] - first_slot[6:0]));
+      c = int'(captured_results[index][63:61]);
+      if (slot_index < masks.size() && !masks[slot_index][c]) begin
+        stray_results++;
+        if (first_stray == "")
+          first_stray = $sformatf("result word %0d (slot %h, user %0d, carrier %0d) at T + %0d", index,
+                                  first_slot + 16'(slot_index), captured_results[index][60:53], c,
+                                  cycles_between(origin, captured_result_at[index]));
+      end
+    end
+    foreach (captured_gains[index]) begin
+      int slot_index;
+      slot_index = int'(8'(captured_gains[index][7:0] - first_slot[7:0]));
+      if (slot_index < masks.size() && !masks[slot_index][captured_gains[index][31:29]])
+        stray_gains++;
+    end
+    if (stray_results > 0 || stray_gains > 0)
+      fail($sformatf("%s: %0d result and %0d gain words of carriers left out of their slot, the first %s", what,
+                     stray_results, stray_gains, first_stray));
+
+    // {slot, user, carrier} order
+    for (int index = 1; index < captured_results.size(); index++) begin
+      logic [17:0] previous_key;
+      logic [17:0] key;
+      previous_key = {7'(captured_results[index - 1][6:0] - first_slot[6:0]), captured_results[index - 1][60:53],
+                      captured_results[index - 1][63:61]};
+      key = {7'(captured_results[index][6:0] - first_slot[6:0]), captured_results[index][60:53],
+             captured_results[index][63:61]};
+      if (key <= previous_key) begin
+        fail($sformatf("%s: result word %0d (slot %h, user %0d, carrier %0d) at T + %0d follows slot %h, user %0d, carrier %0d",
+                       what, index, first_slot + 16'(key[17:11]), key[10:3], key[2:0],
+                       cycles_between(origin, captured_result_at[index]), first_slot + 16'(previous_key[17:11]),
+                       previous_key[10:3], previous_key[2:0]));
+        break;
+      end
+    end
+
+    // whole slots
+    missing = "";
+    for (int c = 0; c < CARRIERS; c++)
+      finalized[c] = 0;
+    foreach (masks[index]) begin
+      logic [15:0] slot;
+      int carrier_results [CARRIERS];
+      int carrier_gains [CARRIERS];
+      string carriers;
+      slot = first_slot + 16'(index);
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier_results[c] = 0;
+        carrier_gains[c] = 0;
+      end
+      foreach (captured_results[word])
+        if (captured_results[word][6:0] == slot[6:0])
+          carrier_results[captured_results[word][63:61]]++;
+      foreach (captured_gains[word])
+        if (captured_gains[word][7:0] == slot[7:0])
+          carrier_gains[captured_gains[word][31:29]]++;
+      carriers = "";
+      for (int c = 0; c < CARRIERS; c++)
+        if (masks[index][c] && (carrier_results[c] != users.size() || carrier_gains[c] != users.size()))
+          carriers = {carriers, $sformatf(" c%0d %0d/%0d", c, carrier_results[c], carrier_gains[c])};
+      if (carriers != "")
+        missing = {missing, $sformatf("; slot %h, %0d results and gains expected from each of carriers %b, by carrier%s",
+                                      slot, users.size(), masks[index], carriers)};
+      for (int c = 0; c < CARRIERS; c++)
+        finalized[c] += masks[index][c];
+      foreach (users[user])
+        for (int c = 0; c < CARRIERS; c++)
+          if (masks[index][c]) begin
+            results.push_back(stepped_result(slot, users[user], c, finalized[c]));
+            gains[c].push_back(stepped_gain_word(slot, users[user], c, finalized[c]));
+          end
+    end
+    if (missing != "") begin
+      fail($sformatf("%s%s", what, missing));
+      return;
+    end
+    compare_words(what, results, gains);
+  endtask
+
+  task automatic enable_with_late_markers(int late, logic [15:0] slot);
+    logic [31:0] value;
+    int outcome;
+    int done;
+    longint marked;
+    realtime marked_at;
+    longint disabled;
+    longint enabled;
+    int carrier0_first;
+    int carrier0_last;
+    logic [15:0] late_slot;
+    string what;
+
+    allow_cycles(late + 8 * SLOT_CYCLES);
+    apply_reset(CORE);
+    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+    foreach (late_users[index])
+      for (int c = 0; c < CARRIERS; c++)
+        write_register(context_address(c, late_users[index], 2), 32'(start_gain(c, late_users[index])));
+    discard_slot(slot - 16'd1);
+    repeat (SLOT_CYCLES)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    captured_results.delete();
+    captured_result_at.delete();
+    captured_gains.delete();
+    captured_gain_at.delete();
+    capture_outputs = 1'b1;
+    what = $sformatf("slot markers %0d cycles late on carriers 1 to 7", late);
+
+    // the join slot, sent whole with every carrier enabled
+    offer_all(late_users, slot);
+    wait_results(CARRIERS * late_users.size(), $sformatf("%s, slot %h", what, slot));
+    write_register(CARRIER_ENABLE, 32'h01);
+    repeat (SLOT_CYCLES)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+
+    // the late slot, with the markers of carriers 1 to 7 held back
+    late_slot = slot + 16'd1;
+    done = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      fork
+        automatic int k = c;
+        begin
+          if (k == 0) begin
+            offer_slot(k, late_users, late_slot);
+            marked = cycle;
+            marked_at = $realtime;
+          end else begin
+            foreach (late_users[index])
+              offer(k, srs_beat(late_users[index]));
+            beat_valid[k] = 1'b0;
+          end
+          done++;
+        end
+      join_none
+    while (done < CARRIERS)
+      @(posedge clk);
+
+    // carrier 0's words of the late slot, then every carrier disabled
+    wait_results((CARRIERS + 1) * late_users.size(), $sformatf("%s, carrier 0 in slot %h", what, late_slot));
+    carrier0_first = cycles_between(marked_at, captured_result_at[CARRIERS * late_users.size()]);
+    carrier0_last = cycles_between(marked_at, captured_result_at[$]);
+    while (cycle - marked < LATE_DISABLE_START)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    write_register(CARRIER_ENABLE, 32'h00);
+    disabled = cycle - marked;
+
+    // carriers 1 to 7 enabled long before their markers
+    while (cycle - marked < LATE_ENABLE_START)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    write_register(CARRIER_ENABLE, 32'hfe);
+    enabled = cycle - marked;
+
+    // the late markers, then two slots on every carrier
+    while (cycle - marked < late)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    done = 0;
+    for (int c = 1; c < CARRIERS; c++)
+      fork
+        automatic int k = c;
+        begin
+          offer(k, slot_end(late_slot));
+          beat_valid[k] = 1'b0;
+          done++;
+        end
+      join_none
+    while (done < CARRIERS - 1)
+      @(posedge clk);
+    repeat (SLOT_CYCLES)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    offer_all(late_users, late_slot + 16'd1);
+    offer_all(late_users, late_slot + 16'd2);
+    repeat (500)
+      @(posedge clk);
+    capture_outputs = 1'b0;
+
+    $display("bench: %s: carrier 0's words of slot %h sent from T + %0d to T + %0d, %s at T + %0d and T + %0d", what,
+             late_slot, carrier0_first, carrier0_last, "CARRIER_ENABLE 0x00 and 0xfe acknowledged", disabled, enabled);
+    check_masked_slots(what, slot, '{8'hff, 8'h01, 8'hfe, 8'hfe}, late_users, marked_at);
+    $display("bench: %s: %0d result and %0d gain words from slots %h to %h", what, captured_results.size(),
+             captured_gains.size(), slot, late_slot + 16'd2);
+  endtask
+
   task automatic power_up();
     shadow[int'(CARRIER_ENABLE)] = 32'hff;
     shadow[int'(TARGET_POWER)] = TARGET_POWER_RESET;
@@ -2352,7 +2622,7 @@ module upe_tb;
         resets = '{BOTH, BOTH, BOTH, 0};
       end
       "enable": begin
-        steps = '{JOIN_ENABLE, MASK_IDLE, MASK_SILENCE};
+        steps = '{JOIN_ENABLE, MASK_IDLE, MASK_SILENCE, MASK_LATE};
       end
       "regs": begin
         steps = '{MAP, CUT, JOIN, BACKLOG};
@@ -2424,6 +2694,12 @@ module upe_tb;
         hold_users(silent_users);
         foreach (silent_jumps[trial])
           enable_after_silence(silent_jumps[trial], 16'h0f00 + 16'(16 * trial));
+        continue;
+      end
+      if (steps[index] == MASK_LATE) begin
+        register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+        foreach (late_marker_delays[trial])
+          enable_with_late_markers(late_marker_delays[trial], 16'h1100 + 16'(16 * trial));
         continue;
       end
 
