@@ -170,8 +170,13 @@ The architecture was reviewed before design work by working concrete cases throu
    * - C12
      - ``CARRIER_ENABLE`` is 0 across two slot boundaries, and the front end is then silent for 128 to 255 slots. The floor stays at the slot after the last head slot, looks later than the slot with which the carriers resume, and the head is set to it. The carriers' records then look older than the head and are drained, and the results of up to 128 slots are lost without an error bit.
      - high
-     - The floor is dropped after 4,096 cycles in which no carrier offers a record and none is drained, and the join then starts as after a core reset.
+     - The floor is no longer compared with a header. The arbiter keeps each carrier's last slot and whether it lies at or after the head slot, and before the join a carrier is ahead of the floor once its next header steps at least as far from its last slot as the floor does. The join takes the floor only for enabled carriers that are not ahead.
      - enable (mask 0 for two slots, a silence of 100 to 300 slot numbers, then the first slot after the enable and the next ones sent whole)
+   * - C13
+     - The first mend of C12 dropped the floor after 4,096 cycles without a record. Carrier 0 alone is enabled when slot k becomes the head slot, several of its results of k are sent, every carrier is then disabled, and carriers 1 to 7 are enabled before their markers of k, which come 20,000 cycles or more after carrier 0's. The join then starts at k again, and carriers 1 to 7 send their words of k after carrier 0's user 6.
+     - high
+     - The same change as C12. Carriers 1 to 7 have not offered a slot after k, so the join takes the floor k + 1 for them, and their records of k are drained.
+     - enable, late-marker step (markers of k on carriers 1 to 7 20,000 or 30,000 cycles after carrier 0's, every carrier disabled after carrier 0's words of k and carriers 1 to 7 enabled before their markers, then no word of k from carriers 1 to 7, the order kept, and the next two slots sent whole)
 
 An enabled carrier that stops sending slot markers no longer holds the result stream, because a disable now takes effect at the head's position. This was listed among the weaknesses before. The recovery case covers it. The reorder buffer skips a disabled carrier's waiting position only after its enable bit has been clear for two cycles, because the arbiter grants from a mask up to three cycles old. This rule was listed among the weaknesses as untested. The disable race at the end of the empty_disabled run now tests it, and a copy of the RTL without the rule fails there, with carrier 0's granted result sent after carrier 1's.
 
@@ -183,12 +188,11 @@ Weaknesses found since the reviews, and not fixed:
   are below the floor, so that a carrier enabled before the join keeps the join slot's results.
   A disabled partition with traffic then overruns if an enabled carrier never offers a header.
   After the join, and while no carrier is enabled, it does not stall.
-- Once the floor is dropped, the join no longer knows the last head slot. If every carrier enabled
-  for the join offers user 0 of the head slot in which the last carrier was disabled, because its
-  readout of that slot starts 4,096 cycles or more after the last record, that slot is sent from
-  user 0 for those carriers, after the words of other carriers in the same slot that were sent
-  before the disable. The order {slot, user, carrier} then does not hold across the return to the
-  join. No test covers this case.
+- The step test of the join cannot tell a silence of the front end from a late slot when the slot
+  numbers resume within a few slots of a multiple of 256 slots on a carrier that had not yet sent a
+  slot after the last head slot. That carrier's first slots after the silence are then drained, up
+  to the distance from its last header to the floor. The bench's silences leave every carrier past
+  the last head slot, so no test covers this case.
 
 - Runs of one beat read the configuration pair in every cycle and can hold off register and readout
   accesses without bound. The register acknowledge then waits, as specified.
