@@ -2280,7 +2280,7 @@ module upe_tb;
   // Carrier 0 alone is enabled for a slot whose markers on carriers 1 to 7
   // come late. Every carrier is disabled once carrier 0's words of the slot
   // are sent, and carriers 1 to 7 are enabled again long before their
-  // markers, after more than 4,096 silent cycles. The late slot is the head
+  // markers. The late slot is the head
   // slot in which the last carrier was disabled, so it gives no word of
   // carriers 1 to 7, and the two slots after it are sent whole for them.
   // Cycles are counted from carrier 0's marker of the late slot (T).
