@@ -18,9 +18,10 @@ rebuilt it and passed again, as did run rel4's rebuild of 8a04b12 on an empty bu
 same figures. The top's RTL changed at commit f5a79ba (a request issued only once
 both reset synchronizers of the register port have released, a return to the join when no carrier
 is enabled at a slot boundary, and a join that starts at a slot that every enabled carrier can send
-whole) and at 88e1549 (the join's floor dropped after 4,096 cycles without a record, so that a
-silence of the front end cannot hold the head). The top of that RTL has not been signed off; run
-rel4 lays it out (see Status). The
+whole), at 88e1549 (a join floor that a silence of the front end cannot hold) and at 7521965
+(the floor judged against each carrier's own last slot and kept until the join, so that a late
+slot is not entered again). The top of that RTL has not been signed off; runs rel4 and rel5 lay it
+out (see Status). The
 figures below for the top are those of the RTL before these changes. That top `shrimp_upe` was routed and through
 two ECO passes (run q6 with passes q6i and q6j, commit 741b2af's flow on 14 threads,
 `runs/top_place.rst`), and its whole sign-off run says SIGNOFF PASS with 29 groups passed: setup
@@ -70,7 +71,7 @@ derated by 10%, so it is an estimate.
 | RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO passes | h; q6j |
 | withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6j |
 | scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 29 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6j; q3 |
-| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value. Top 27 of 30 and 19 of 20 on 88e1549 with the enable run's silence step (the same four survivors), and on the mended RTL with the bench's enable run (commit f5a79ba, CI in a clean clone), the same on b4f9492 with the bench's link backlog and disable race, 27 of 30 and 15 of 20 before them; the four survivors are argued in `doc/design_review.rst` | h, partition sign-off; rel2; 88e1549; f5a79ba; b4f9492 |
+| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value. Top 27 of 30 and 19 of 20 on 9db5225 with the enable run's late-marker step, and on 88e1549 with its silence step (the same four survivors), and on the mended RTL with the bench's enable run (commit f5a79ba, CI in a clean clone), the same on b4f9492 with the bench's link backlog and disable race, 27 of 30 and 15 of 20 before them; the four survivors are argued in `doc/design_review.rst` | h, partition sign-off; rel2; 9db5225; 88e1549; f5a79ba; b4f9492 |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches; top 99.5% of lines and 98.3% of branches | h, partition sign-off; f5a79ba, CI |
 
 ## RTL freeze
@@ -96,7 +97,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 |---|---|
 | `make` | builds both levels to GDS and publishes results and views under `build/upe_carrier` and `build/shrimp_upe` (netlists, database, GDS, SPEF, SDC, the partition's LEF and Liberty at slow, typical and fast, each written in a session of its own) |
 | `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow; while the top does not route, its step and every step that needs it fail and the partition's steps still run |
-| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (12 minutes for 4846f65 in a clean clone with an empty HOME, beside the top's placement, 15 of 15 steps passing): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, the register port's reset bench, and the latency table of the top's RTL bench |
+| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (25 minutes for 5c1da9a in a clean clone with an empty HOME, niced beside the top's detailed route on 10 threads, 15 of 15 steps passing; 12 minutes for 4846f65 beside the top's placement): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, the register port's reset bench, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
 | `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs one such pass on the routed top, and the top's results are published from it |
@@ -141,21 +142,23 @@ and `runs/` the record of every run that decided something):
   clock arrival over both levels' registers and derates the partition's own clock. Run q7's first
   ECO pass stopped with 221 router markers in one 10 x 8 um spot, which hold cells filled: the
   two clock gates of the link slice there were clocked 68 ps apart (`runs/top_place.rst`).
-- The top of the current RTL (88e1549, with the reset branch of the gate enables of 4846f65) is
-  laid out by run rel4, whose route ended with no marker. Before any ECO pass it misses setup by
-  45.1 ps at SS and hold by 14.8 ps on the flow's extraction, and flat timing reads the same
-  figures, on a write-back path of the register port behind three hold buffers of the tree's
-  repair. Its first ECO pass (225 SLVT cells, 770 cells added, every net routed again, 5 router
-  markers left) brings the flow's extraction to +1.0 ps of setup and -1.9 ps of hold. Its second
-  pass (232 cells for hold and slew, the other wires kept) twice stopped on a scan-enable pin
-  without an access point, and its third route attempt ended at its 25th iteration with 804
-  markers (end-of-line spacing and shorts on M2 to M6, spread over the die), so that pass must be
-  done again. The top's views, its sign-off run and the own checks on it were not run.
-  The top of this RTL is therefore not signed off, and flat timing and the other own checks have
-  not been run on a final top of it. The reset branch took the reset path into a link slice's
-  clock-gate enable, run rel3's worst after its first ECO pass (-58.2 ps), off the list of
-  failing paths (+37.7 ps for the worst gate enable at global route). Pass q6j remains the result
-  of commit 741b2af's flow on the RTL before f5a79ba (`runs/top_place.rst`, runs rel3, d1 and rel4).
+- The top of the current RTL (7521965, the join judged against each carrier's own last slot) is
+  not signed off. Run rel5 laid it out to global route without overflow (-14.2 ps of setup on the
+  flow's estimate), but its detailed route did not converge: 284 markers at its 22nd iteration,
+  after more than three hours on 10 threads, where run rel4 routed to no marker in 45 minutes.
+  The join's step test grew the arbiter by about 1,400 gates, and the global route's congestion
+  report lists four times rel4's overflowed edges, most beside the east column. The top's ECO
+  passes, views, sign-off and own checks were not run on it (`runs/top_place.rst`, run rel5).
+- The top of 88e1549 (with the reset branch of the gate enables of 4846f65) was laid out by run
+  rel4, whose route ended with no marker. Before any ECO pass it missed setup by 45.1 ps at SS and
+  hold by 14.8 ps on the flow's extraction, and flat timing read the same figures, on a
+  write-back path of the register port behind three hold buffers of the tree's repair. Its first
+  ECO pass brought the flow's extraction to +1.0 ps of setup and -1.9 ps of hold with 5 router
+  markers, and its second pass, with the other wires kept, ended with 804 markers. The second
+  pass now routes every net again (5c1da9a). The reset branch took the reset path into a link
+  slice's clock-gate enable, run rel3's worst after its first ECO pass (-58.2 ps), off the list of
+  failing paths. Pass q6j remains the result of commit 741b2af's flow on the RTL before f5a79ba
+  (`runs/top_place.rst`, runs rel3, d1, rel4 and rel5).
 - `make signoff` from a clean clone (run rel1 of d45e074) reproduces the partition and the top's
   global route of run q6 exactly; it was stopped in the top's detailed route, since the top's
   route and ECO take longer than one session. Run rel2, a clean clone of ac5c68d, built the
