@@ -360,7 +360,7 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- The top of the changed RTL is routed and through its two ECO passes (passes q6i and q6j of run q6), and its whole sign-off run says SIGNOFF PASS: setup +5.1 ps at SS, hold +8.3 ps at FF, no slew or routing miss, DRC and LVS clean. Flat timing of both levels misses setup by 44.8 ps at SS on pilot paths into the east column's partitions, where the top brings up to 189 ps of slew to partition pins whose views assume an ideal slew (see Port budgets and timing views). The views now limit that slew to 40 ps. A top routed on them (run q7) misses the same paths by 34.1 ps after its route, since flat timing also takes its clock reference over the partitions' registers and derates the partition's own clock, and its first ECO pass did not route. The top of the RTL of f5a79ba (run rel3, with the flow's 50 ps margin on the pilot inputs) read -10.0 ps on the worst pilot path in flat timing after its route, and its first ECO pass left -58.2 ps of setup on a reset path into a link slice's clock-gate enable. The flow now gives the gate enables a branch of the reset of their own. The top of the current RTL (run rel4) is routed with no marker and reads -45.1 ps of setup and -14.8 ps of hold in flat timing before its ECO passes, on a write-back path of the register port. The top of the current RTL (run rel5, commit 7521965) did not finish its detailed route (284 markers at its 22nd iteration), so the top's views are not released.
+- The top of the changed RTL is routed and through its two ECO passes (passes q6i and q6j of run q6), and its whole sign-off run says SIGNOFF PASS: setup +5.1 ps at SS, hold +8.3 ps at FF, no slew or routing miss, DRC and LVS clean. Flat timing of both levels misses setup by 44.8 ps at SS on pilot paths into the east column's partitions, where the top brings up to 189 ps of slew to partition pins whose views assume an ideal slew (see Port budgets and timing views). The views now limit that slew to 40 ps. A top routed on them (run q7) misses the same paths by 34.1 ps after its route, since flat timing also takes its clock reference over the partitions' registers and derates the partition's own clock, and its first ECO pass did not route. The top of the RTL of f5a79ba (run rel3, with the flow's 50 ps margin on the pilot inputs) read -10.0 ps on the worst pilot path in flat timing after its route, and its first ECO pass left -58.2 ps of setup on a reset path into a link slice's clock-gate enable. The flow now gives the gate enables a branch of the reset of their own. The top of the current RTL (run rel4) is routed with no marker and reads -45.1 ps of setup and -14.8 ps of hold in flat timing before its ECO passes, on a write-back path of the register port. The top of the current RTL (run rel5, commit 7521965) did not finish its detailed route (269 markers in one crowded spot west of K at its 25th iteration), so the top's views are not released.
 - The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
 - The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.

@@ -87,7 +87,7 @@ rel4e, top ECO pass 1      top     ECO route (35)   +1.0       0.00          -2 
 rel4e2, top ECO pass 2     top     ECO route (36)   n/a        n/a           n/a       804    n/a           route did not converge
 d1, top                    top     final (32)       -50.8      n/a           -45       1      0 edges       reset branch; GR -7.7 ps
 rel5, top                  top     global route     -14.2(GR)  -0.12 (GR)    n/a       n/a    0 edges       7521965, per-carrier join
-rel5, top route            top     detailed (37)    n/a        n/a           n/a       284    n/a           route did not converge
+rel5, top route            top     detailed (37)    n/a        n/a           n/a       269    n/a           route did not converge
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -136,5 +136,5 @@ route and first ECO pass).
 (34) the flow's extraction of the routed top before any ECO pass, and flat timing of both levels on it; DRC the router's count (``top_place.rst``, run rel4).
 (35) the flow's extraction after the first ECO pass and its SLVT swap, with the flow's constraints; DRC the router's count at its 25th iteration; the second pass's figures are in row rel4e2.
 (36) the router's count at the 25th iteration of the second pass's third route attempt, after two attempts stopped on pins without access (``top_place.rst``, run rel4).
-(37) the router's count at its 22nd iteration, 3 hours 13 minutes into the route on 10 threads; the run was ended in its next iterations (``top_place.rst``, run rel5).
+(37) the router's count at its 25th iteration, after 3 hours 45 minutes on 10 threads, every marker in one 10 x 13 um spot west of K; the run was ended there (``top_place.rst``, run rel5).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

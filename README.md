@@ -144,11 +144,11 @@ and `runs/` the record of every run that decided something):
   two clock gates of the link slice there were clocked 68 ps apart (`runs/top_place.rst`).
 - The top of the current RTL (7521965, the join judged against each carrier's own last slot) is
   not signed off. Run rel5 laid it out to global route without overflow (-14.2 ps of setup on the
-  flow's estimate), but its detailed route did not converge: 284 markers at its 22nd iteration,
-  after more than three hours on 10 threads, where run rel4 routed to no marker in 45 minutes.
-  The join's step test grew the arbiter by about 1,400 gates, and the global route's congestion
-  report lists four times rel4's overflowed edges, most beside the east column. The top's ECO
-  passes, views, sign-off and own checks were not run on it (`runs/top_place.rst`, run rel5).
+  flow's estimate), but its detailed route did not converge: 269 markers at its 25th iteration,
+  after 3 hours 45 minutes on 10 threads, where run rel4 routed to no marker in 45 minutes. Every
+  marker lies in one 10 x 13 um spot of the channel west of K, where 214 hold buffers of the tree's
+  repair and 179 link-slice flops cover 63% of the area. The join's step test also grew the
+  arbiter by about 1,400 gates. The top's ECO passes, views, sign-off and own checks were not run on it (`runs/top_place.rst`, run rel5).
 - The top of 88e1549 (with the reset branch of the gate enables of 4846f65) was laid out by run
   rel4, whose route ended with no marker. Before any ECO pass it missed setup by 45.1 ps at SS and
   hold by 14.8 ps on the flow's extraction, and flat timing read the same figures, on a
