@@ -220,7 +220,9 @@ proc scan_swap { } {
   puts "scan: $swapped flip-flops swapped to scan flip-flops"
 }
 
-# serpentine order within a stripe, rows of two cell heights
+# serpentine order within a stripe, rows of two cell heights; where
+# ::scan_group gives flip-flops a group number (the top's placement regions,
+# flow/shrimp_upe/regions.tcl), each group is one run of the chain, in group order
 proc scan_order { insts } {
   set block [ord::get_db_block]
   set row_pitch [expr { 0.54 * [[$block getTech] getDbUnitsPerMicron] }]
@@ -229,11 +231,15 @@ proc scan_order { insts } {
     lassign [scan_box $inst] x0 y0 x1 y1
     set row [expr { int(($y0 + $y1) / 2 / $row_pitch) }]
     set x [expr { ($x0 + $x1) / 2 }]
-    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $inst]
+    set group 0
+    if { [info exists ::scan_group] && [dict exists $::scan_group $inst] } {
+      set group [dict get $::scan_group $inst]
+    }
+    lappend keyed [list $group $row [expr { $row % 2 ? -$x : $x }] $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
   }
   return $ordered
 }

@@ -150,3 +150,27 @@ foreach entry $::floorplan_regions {
     [join [dict get $entry box] { }] [llength [dict get $registers $name]] [llength $cells] \
     [expr {$area / double($units * $units)}]]
 }
+
+# The scan chains were stitched after the first global placement, before the
+# clusters moved, so in run rel5 one row of a chain ran from a row slice or
+# the finalizer into the corridor and back, row after row. The tree gives the
+# corridor's and the write-back slice's registers about 170 ps more insertion
+# delay than the row slices and T_N (fast corner), and the hold repair put 534
+# buffers on those scan hops into the corridor between y = 114 and 157 um (175
+# in run rel4); the detailed route's last 269 markers lay there. The chains are
+# now stitched again in the final arrangement, each region's registers one run
+# of the chain.
+set ::scan_group {}
+set group 0
+foreach entry $::floorplan_regions {
+  incr group
+  set name [dict get $entry name]
+  if {[dict exists $registers $name]} {
+    foreach inst [dict get $registers $name] {
+      dict set ::scan_group $inst $group
+    }
+  }
+}
+source $::env(SCAN_SCRIPT)
+scan_stitch
+global_connect
