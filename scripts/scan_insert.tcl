@@ -339,3 +339,84 @@ proc scan_stitch { } {
   }
   close $report
 }
+
+# Each chain of scan_chains.rpt is stitched again in the order of scan_order,
+# over the same flip-flops and between the same head and tail nets, so that the
+# port buffers and the odd chains' end inverters stay as they are. The top uses
+# it after its clusters have moved (flow/shrimp_upe/regions.tcl).
+proc scan_reorder { } {
+  set block [ord::get_db_block]
+  set path $::env(RESULTS_DIR)/scan_chains.rpt
+  set handle [open $path]
+  set members {}
+  set clocks {}
+  foreach line [split [read $handle] "\n"] {
+    if { $line eq "" || [string index $line 0] eq "#" } {
+      continue
+    }
+    # names keep odb's escapes, so the line is split, not read as a list
+    if { ![regexp {^(\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> chain position clock inverted name] } {
+      error "scan: unparsed line of $path: $line"
+    }
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      error "scan: $name of chain $chain is not in the design"
+    }
+    dict lappend members $chain [list $position $inst]
+    dict set clocks $chain $clock
+  }
+  close $handle
+  if { ![dict size $members] } {
+    error "scan: $path lists no chain"
+  }
+
+  set report [open $path w]
+  puts $report "# chain position clock inverted instance"
+  dict for { chain entries } $members {
+    set old {}
+    foreach entry [lsort -integer -index 0 $entries] {
+      lappend old [lindex $entry 1]
+    }
+    set head [[[lindex $old 0] findITerm SI] getNet]
+    set tail_net [[[lindex $old end] findITerm QN] getNet]
+    if { $head eq "NULL" || $tail_net eq "NULL" } {
+      error "scan: chain $chain has no head or tail net"
+    }
+    # the tail: the end inverter, or else the output buffer or port on the last QN
+    set tail {}
+    set inverter [$block findInst "scan_out_inv_$chain"]
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+    if { $inverter ne "NULL" } {
+      set tail [$inverter findITerm A]
+    } elseif { [$out_term getNet] eq $tail_net } {
+      set tail $out_term
+    } else {
+      # back from the port through the repeaters that the flow put on it
+      set net [$out_term getNet]
+      for { set step 0 } { $step < 16 && $net ne $tail_net } { incr step } {
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" || ![scan_is_repeater [[[$driver getInst] getMaster] getName]] } {
+          error "scan: scan_out\[$chain\] is not reached from the chain's last flip-flop through repeaters"
+        }
+        set tail [[$driver getInst] findITerm A]
+        set net [$tail getNet]
+      }
+    }
+    if { $tail eq "NULL" || [$tail getNet] ne $tail_net } {
+      error "scan: chain $chain's tail is not on the last flip-flop's output"
+    }
+    $tail disconnect
+
+    set net $head
+    set position 0
+    foreach inst [scan_order $old] {
+      scan_connect $inst SI $net
+      incr position
+      puts $report "$chain $position [dict get $clocks $chain] [expr { $position % 2 }] [$inst getName]"
+      set net [[$inst findITerm QN] getNet]
+    }
+    $tail connect $net
+    puts "scan: chain $chain on [dict get $clocks $chain], [llength $old] flip-flops stitched again"
+  }
+  close $report
+}

@@ -172,5 +172,4 @@ foreach entry $::floorplan_regions {
   }
 }
 source $::env(SCAN_SCRIPT)
-scan_stitch
-global_connect
+scan_reorder
