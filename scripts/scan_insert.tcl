@@ -222,7 +222,9 @@ proc scan_swap { } {
 
 # serpentine order within a stripe, rows of two cell heights; where
 # ::scan_group gives flip-flops a group number (the top's placement regions,
-# flow/shrimp_upe/regions.tcl), each group is one run of the chain, in group order
+# flow/shrimp_upe/regions.tcl), each group is one run of the chain, in group
+# order, and where ::scan_rank ranks them as well (the top's clock arrival,
+# flow/shrimp_upe/scan_latency_order.tcl), each rank is one run of its group
 proc scan_order { insts } {
   set block [ord::get_db_block]
   set row_pitch [expr { 0.54 * [[$block getTech] getDbUnitsPerMicron] }]
@@ -235,11 +237,16 @@ proc scan_order { insts } {
     if { [info exists ::scan_group] && [dict exists $::scan_group $inst] } {
       set group [dict get $::scan_group $inst]
     }
-    lappend keyed [list $group $row [expr { $row % 2 ? -$x : $x }] $inst]
+    set rank 0
+    if { [info exists ::scan_rank] && [dict exists $::scan_rank $inst] } {
+      set rank [dict get $::scan_rank $inst]
+    }
+    lappend keyed [list $group $rank $row [expr { $row % 2 ? -$x : $x }] $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lappend ordered [lindex $item 3]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
+                  [lsort -integer -index 3 $keyed]]]] {
+    lappend ordered [lindex $item 4]
   }
   return $ordered
 }
@@ -382,31 +389,32 @@ proc scan_reorder { } {
     if { $head eq "NULL" || $tail_net eq "NULL" } {
       error "scan: chain $chain has no head or tail net"
     }
-    # the tail: the end inverter, or else the output buffer or port on the last QN
-    set tail {}
+    # the tail: the end inverter, or else the port, and back from there through
+    # the repeaters that the flow put on the chain's end
     set inverter [$block findInst "scan_out_inv_$chain"]
-    set out_term [$block findBTerm "scan_out\[$chain\]"]
     if { $inverter ne "NULL" } {
       set tail [$inverter findITerm A]
-    } elseif { [$out_term getNet] eq $tail_net } {
-      set tail $out_term
     } else {
-      # back from the port through the repeaters that the flow put on it
-      set net [$out_term getNet]
-      for { set step 0 } { $step < 16 && $net ne $tail_net } { incr step } {
-        set driver [$net getFirstOutput]
-        if { $driver eq "NULL" || ![scan_is_repeater [[[$driver getInst] getMaster] getName]] } {
-          error "scan: scan_out\[$chain\] is not reached from the chain's last flip-flop through repeaters"
-        }
-        set tail [[$driver getInst] findITerm A]
-        set net [$tail getNet]
-      }
+      set tail [$block findBTerm "scan_out\[$chain\]"]
     }
-    if { $tail eq "NULL" || [$tail getNet] ne $tail_net } {
-      error "scan: chain $chain's tail is not on the last flip-flop's output"
+    set net [$tail getNet]
+    for { set step 0 } { $step < 64 && $net ne "NULL" && $net ne $tail_net } { incr step } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![scan_is_repeater [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set tail [[$driver getInst] findITerm A]
+      set net [$tail getNet]
+    }
+    if { $net ne $tail_net } {
+      error "scan: chain $chain's end is not reached from its last flip-flop through repeaters"
     }
     $tail disconnect
 
+    set old_nets {}
+    foreach inst [lrange $old 1 end] {
+      lappend old_nets [[$inst findITerm SI] getNet]
+    }
     set net $head
     set position 0
     foreach inst [scan_order $old] {
@@ -416,7 +424,26 @@ proc scan_reorder { } {
       set net [[$inst findITerm QN] getNet]
     }
     $tail connect $net
-    puts "scan: chain $chain on [dict get $clocks $chain], [llength $old] flip-flops stitched again"
+
+    # repeaters that the flow put on the old hops and that now drive nothing
+    set removed 0
+    foreach net $old_nets {
+      while { [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] } {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if { ![scan_is_repeater [[$driver getMaster] getName]] } {
+          break
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        if { $input eq "NULL" } {
+          break
+        }
+        set net $input
+      }
+    }
+    puts "scan: chain $chain on [dict get $clocks $chain], [llength $old] flip-flops stitched again, $removed idle repeaters removed"
   }
   close $report
 }

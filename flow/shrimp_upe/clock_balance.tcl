@@ -67,5 +67,7 @@ source [file join [file dirname [info script]] slice_gate_balance.tcl]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_latency_order.tcl]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal -verbose
 source [file join [file dirname [info script]] .. hooks post_cts.tcl]

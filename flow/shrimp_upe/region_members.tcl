@@ -17,3 +17,16 @@ proc region_members { block patterns } {
   }
   return $members
 }
+
+# the scan group of each region's registers: the region's place in the floorplan's list
+proc region_scan_groups { block } {
+  set groups {}
+  set group 0
+  foreach entry $::floorplan_regions {
+    incr group
+    foreach inst [region_members $block [dict get $entry patterns]] {
+      dict set groups $inst $group
+    }
+  }
+  return $groups
+}

@@ -159,17 +159,8 @@ foreach entry $::floorplan_regions {
 # buffers on those scan hops into the corridor between y = 114 and 157 um (175
 # in run rel4); the detailed route's last 269 markers lay there. The chains are
 # now stitched again in the final arrangement, each region's registers one run
-# of the chain.
-set ::scan_group {}
-set group 0
-foreach entry $::floorplan_regions {
-  incr group
-  set name [dict get $entry name]
-  if {[dict exists $registers $name]} {
-    foreach inst [dict get $registers $name] {
-      dict set ::scan_group $inst $group
-    }
-  }
-}
+# of the chain; after the tree, scan_latency_order.tcl orders each run by clock
+# arrival.
+set ::scan_group [region_scan_groups $block]
 source $::env(SCAN_SCRIPT)
 scan_reorder
