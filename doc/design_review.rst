@@ -1,7 +1,7 @@
 Shrimp-UPE design review
 ========================
 
-The architecture was reviewed before design work by working concrete cases through it against the requirements. Findings R cover ordinary operation, L limits, errors and mode changes, and B budgets. After the fixes the revised architecture was reviewed again, and its cases are listed as S. The changes after the first routed pass were reviewed in the same way, and their cases are listed as C. Cases C9 to C11 are faults of the top's RTL found later, each covered by a test that fails on the RTL before its fix. The bench cases banks, envelope and recovery and the posted-write figure of regs were added with these changes, and no result of them is recorded yet. Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or physical run that covers it. The runs are named as in the testbench and the run table.
+The architecture was reviewed before design work by working concrete cases through it against the requirements. Findings R cover ordinary operation, L limits, errors and mode changes, and B budgets. After the fixes the revised architecture was reviewed again, and its cases are listed as S. The changes after the first routed pass were reviewed in the same way, and their cases are listed as C. Cases C9 to C14 are faults of the top's RTL found later, each covered by a test that fails on the RTL before its fix. The bench cases banks, envelope and recovery and the posted-write figure of regs were added with these changes, and no result of them is recorded yet. Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or physical run that covers it. The runs are named as in the testbench and the run table.
 
 .. list-table::
    :header-rows: 1
@@ -170,13 +170,18 @@ The architecture was reviewed before design work by working concrete cases throu
    * - C12
      - ``CARRIER_ENABLE`` is 0 across two slot boundaries, and the front end is then silent for 128 to 255 slots. The floor stays at the slot after the last head slot, looks later than the slot with which the carriers resume, and the head is set to it. The carriers' records then look older than the head and are drained, and the results of up to 128 slots are lost without an error bit.
      - high
-     - The floor is no longer compared with a header. The arbiter keeps each carrier's last slot and whether it lies at or after the head slot, and before the join a carrier is ahead of the floor once its next header steps at least as far from its last slot as the floor does. The join takes the floor only for enabled carriers that are not ahead.
+     - The floor is compared with no new slot's header. Only a late header, one that arrives within 131,072 cycles of the last record taken with the number of the last slot taken or of the slot before it, counts from the floor (C14).
      - enable (mask 0 for two slots, a silence of 100 to 300 slot numbers, then the first slot after the enable and the next ones sent whole)
    * - C13
      - The first mend of C12 dropped the floor after 4,096 cycles without a record. Carrier 0 alone is enabled when slot k becomes the head slot, several of its results of k are sent, every carrier is then disabled, and carriers 1 to 7 are enabled before their markers of k, which come 20,000 cycles or more after carrier 0's. The join then starts at k again, and carriers 1 to 7 send their words of k after carrier 0's user 6.
      - high
-     - The same change as C12. Carriers 1 to 7 have not offered a slot after k, so the join takes the floor k + 1 for them, and their records of k are drained.
+     - Carriers 1 to 7's headers of k arrive within 131,072 cycles of carrier 0's last record of k and carry the number of the last slot taken, so they are late. The join takes the floor k + 1 for them, and their records of k are drained.
      - enable, late-marker step (markers of k on carriers 1 to 7 20,000 or 30,000 cycles after carrier 0's, every carrier disabled after carrier 0's words of k and carriers 1 to 7 enabled before their markers, then no word of k from carriers 1 to 7, the order kept, and the next two slots sent whole)
+   * - C14
+     - The mends of C12 and C13 judged a carrier by the step from its own last slot, kept within 64 numbers of the head while the carrier was silent. Slot n on every carrier, then carrier 0 alone for slots n + 1 to n + M, every carrier disabled in slot n + M + 1, a silence of J slots, and slots n + M + 2 + J on every carrier after the enable. With M = 10 and J = 250 no result word of any carrier comes for 6 slots, and with M = 70 and J = 200 for 56 slots, because carriers 1 to 7 step less far from their last slot than the floor does and the head is set to the floor.
+     - high
+     - No carrier's history is kept. The marker rules of the interface specification bound a late header to the last slot taken or the slot before it, and to 131,072 cycles after the last record taken. Only such a header counts from the floor, and every other header is a new slot.
+     - enable, resume step ((M, J) = (10, 250) and (70, 200), the first three slots after the enable sent whole)
 
 An enabled carrier that stops sending slot markers no longer holds the result stream, because a disable now takes effect at the head's position. This was listed among the weaknesses before. The recovery case covers it. The reorder buffer skips a disabled carrier's waiting position only after its enable bit has been clear for two cycles, because the arbiter grants from a mask up to three cycles old. This rule was listed among the weaknesses as untested. The disable race at the end of the empty_disabled run now tests it, and a copy of the RTL without the rule fails there, with carrier 0's granted result sent after carrier 1's.
 
@@ -185,14 +190,13 @@ The kit's model of ``fakeregfile_128x64`` has single-port pins, so the reorder b
 Weaknesses found since the reviews, and not fixed:
 
 - Before the join, while some carrier is enabled, a disabled carrier's records wait unless they
-  are below the floor, so that a carrier enabled before the join keeps the join slot's results.
+  are late, so that a carrier enabled before the join keeps the join slot's results.
   A disabled partition with traffic then overruns if an enabled carrier never offers a header.
   After the join, and while no carrier is enabled, it does not stall.
-- The step test of the join cannot tell a silence of the front end from a late slot when the slot
-  numbers resume within a few slots of a multiple of 256 slots on a carrier that had not yet sent a
-  slot after the last head slot. That carrier's first slots after the silence are then drained, up
-  to the distance from its last header to the floor. The bench's silences leave every carrier past
-  the last head slot, so no test covers this case.
+- The join tells a late header from a new slot by its number and by a window of 131,072 cycles from
+  the last record taken. When the result stream holds back the last record of a slot for about
+  127 ms, a new slot 255 or 256 slots later can reach the top inside the window, and it is then
+  drained as late. The interface's marker rules exclude this case, and no test covers it.
 
 - Runs of one beat read the configuration pair in every cycle and can hold off register and readout
   accesses without bound. The register acknowledge then waits, as specified.

@@ -229,6 +229,12 @@ bits         field       meaning
 
 A symbol-end marker ignores bits [15:0] as well. The front end sends a slot marker on every enabled carrier at the end of every slot, also in a slot without pilots. It sends a symbol-end marker on every enabled carrier after the last beat of each pilot symbol.
 
+The carriers' slot markers keep in step, as they do when every carrier's front end runs on the base station's common frame timing. The top relies on these rules to tell a late marker from a new slot after every carrier was disabled (see ``CARRIER_ENABLE`` under Requests that meet):
+
+- A carrier never sends its slot marker of slot s after any carrier has sent its slot marker of slot s + 2.
+- A carrier sends its slot marker of slot s at most 65,536 ``clk`` cycles after another carrier's slot marker of slot s or of a later slot.
+- Slot numbers move on with time, also while a carrier sends no marker. A slot marker of slot s + 255 or s + 256 never reaches the top within 131,072 cycles of the top taking its last record of slot s (a result word, or an inactive user's record). At 0.5 ms a slot these numbers come about 127 ms after slot s, so only a result stream held for about that long can break this rule.
+
 Pilot rules
 ~~~~~~~~~~~
 
@@ -685,7 +691,7 @@ Requests that meet
    * - register request during a register-port reset
      - Not acknowledged. The host raises it again after the reset.
    * - ``CARRIER_ENABLE`` write during traffic
-     - An enable takes effect when the result head moves to the next slot, and the newly enabled carrier joins there. When the head reaches the end of a slot with every carrier disabled, no result or gain word is sent until a carrier is enabled, the records of every carrier are drained, and the top joins again as after a core reset. The head slot in which the last carrier was disabled and the slot whose readout was under way when the enable was written are then left out, and the next slot is sent whole. This holds after a silence of the front end of any length, with one exception that the specification gives (Join and enable rules): a carrier that had not yet sent a slot after the last head slot, and whose slot numbers resume within a few slots of a multiple of 256 slots later, loses its first slots after the silence. A disable takes effect in the head slot, at the position where the head stands, also when the head is waiting on that carrier. From there the head skips the carrier's positions whose records have not been granted, and the carrier's records are drained without output. A result whose record was granted before is still sent, in its place in the order. The result stream therefore goes on without a core reset.
+     - An enable takes effect when the result head moves to the next slot, and the newly enabled carrier joins there. When the head reaches the end of a slot with every carrier disabled, no result or gain word is sent until a carrier is enabled, the records of every carrier are drained, and the top joins again as after a core reset. A header that arrives within 131,072 ``clk`` cycles of the last record that the top took, and whose slot number is that of the last slot taken or of the slot before it, is late and is drained. The head slot in which the last carrier was disabled, when a record of it was taken, and the slot whose readout was under way when the enable was written are therefore left out, and the next slot is sent whole, the first that every enabled carrier can send whole. This holds after a silence of the front end of any length, whatever each carrier sent before it, as long as the marker rules hold (see Marker beat). A disable takes effect in the head slot, at the position where the head stands, also when the head is waiting on that carrier. From there the head skips the carrier's positions whose records have not been granted, and the carrier's records are drained without output. A result whose record was granted before is still sent, in its place in the order. The result stream therefore goes on without a core reset.
    * - ``TARGET_POWER`` or ``KERNEL_THRESHOLD`` write during finalizing
      - A user whose finalizing starts after ``reg_ack`` uses the new value. A user in progress uses the old or the new value, and the order is free. At the ports, a user whose gain word comes three or more places after a gain word sent after ``reg_ack`` uses the new value (see Gain stream).
    * - write of 1 to a sticky bit and its event in one cycle

@@ -321,13 +321,13 @@ Join and enable rules
 
 The head slot is unset after a core reset. The top joins once at least one carrier is enabled, every enabled carrier has offered a header, and ``CARRIER_ENABLE`` has not changed for five cycles. It sets the head slot to the latest slot that every enabled carrier can still send whole. That is the slot of a carrier's header when the header is for user 0, and the slot after it otherwise, because the carrier's earlier records of that slot are gone. The five cycles cover the arbiter's mask copy, which is up to three cycles old, so no header that the join reads can still be drained under an older mask.
 
-When the head reaches the end of a slot with every carrier disabled, the top returns to the join, so that the head does not step on through slots that no carrier has offered. The head slot then holds a floor, the slot after the last head slot. A carrier whose latest header lies before the floor joins no earlier than the floor, so the head slot in which the last carrier was disabled and the slot whose readout was under way when a carrier was enabled again are left out, and the next slot is sent whole.
+When the head reaches the end of a slot with every carrier disabled, the top returns to the join, so that the head does not step on through slots that no carrier has offered. The head slot then holds a floor, the slot after the last slot from which a record was taken (granted as a result or settled as inactive).
 
-While every carrier is disabled the front end may send no slot marker, and its slot numbers move on with time. After a silence of 128 slots or more a header compared with the floor would look earlier than it is, so the floor is compared with each carrier's own history instead. For every carrier the arbiter keeps the slot of its latest header and whether that slot lies at or after the head slot. While the head runs, the flag follows the half-range compare with the head slot, and the last slot of a carrier that offers nothing is kept within 64 numbers of the head. Before the join, a carrier that is not ahead becomes ahead when a header arrives whose step from its last slot, modulo 256, is at least the floor's step from that slot. A header of user 0 that follows a later user of the same slot number is taken to be 256 numbers on. A carrier that is ahead stays ahead until the join, because it can never send the last head slot again. The join takes the floor in place of the slot of every enabled carrier that is not ahead.
+A carrier whose marker of that slot came later than the other carriers' markers can still offer its header after the return. The marker rules of the interface specification bound such a late header. No carrier marks a slot after another carrier has marked the slot two later, so a late header belongs to the last slot from which a record was taken or to the slot before it. No carrier marks a slot more than 65,536 cycles after another carrier's marker of that slot or of a later one, so a late header arrives within 131,072 cycles of the last record taken, which leaves time for the readout ahead of it. Each header is therefore judged once, when it first shows before the join, or when the top returns to the join while it waits. It is late when it arrives within 131,072 cycles of the last record taken and its slot number equals that of the last slot taken or of the slot before it. Every other header belongs to a new slot. The join takes the floor in place of the slot of every enabled carrier whose header is late, and the late records are drained once the head has passed them. The head slot in which the last carrier was disabled is thereby left out when a record of it was taken, and so is the slot whose readout was under way when the enable was written. The next slot is sent whole.
 
-The step test fails only where a carrier that had not yet offered a slot after the last head slot resumes with slot numbers that fall back on the slots between its last header and the floor, that is after a silence within a few slots of a multiple of 256 slots. The carrier's first slots after the silence are then taken for old slots and drained, up to the distance from its last header to the floor.
+Nothing else from before the return affects the join. No carrier's earlier slots are kept, and the floor plays no part once its window has passed, so after a silence of any length the join starts at the first slot that every enabled carrier can send whole. A new slot carries one of the two late numbers only when the slot numbers have moved on by 255 or 256 since the last record was taken. At 0.5 ms a slot that takes about 127 ms, far longer than the window, unless the result stream held the last record back for about as long.
 
-Before the join, every record is drained while no carrier is enabled. While some carrier is enabled, a disabled carrier's records are drained only while the carrier is not ahead of the floor, since the carrier can still be enabled before the join starts at their slot. Its readout therefore waits until the join, and a disabled partition overruns if an enabled carrier never offers a header.
+Before the join, every record is drained while no carrier is enabled. While some carrier is enabled, a disabled carrier's records are drained only while they are late, since the carrier can still be enabled before the join starts at their slot. Its readout therefore waits until the join, and a disabled partition overruns if an enabled carrier never offers a header.
 
 Slot numbers on the links are 8 bits and are compared modulo 256 within a half range, so slot a is later than slot b when (a - b) mod 256 lies in 1 to 127.
 

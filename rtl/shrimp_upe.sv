@@ -532,11 +532,12 @@ module shrimp_upe
   logic [10:0]           head_index;
   logic [CARRIERS-1:0]   enable_mask;
   logic                  floor_valid;
+  logic                  floor_open;
   logic [CARRIERS-1:0]   header_offered;
   logic [CARRIERS*8-1:0] header_slot;
   logic [CARRIERS-1:0]   header_first;
   logic [CARRIERS-1:0]   header_later;
-  logic [CARRIERS-1:0]   header_ahead;
+  logic [CARRIERS-1:0]   header_late;
   logic                  claim_valid;
   logic                  settle_valid;
   logic [6:0]            claim_entry;
@@ -564,11 +565,12 @@ module shrimp_upe
     .head_index     (head_index),
     .enable_mask    (enable_mask),
     .floor_valid    (floor_valid),
+    .floor_open     (floor_open),
     .header_offered (header_offered),
     .header_slot    (header_slot),
     .header_first   (header_first),
     .header_later   (header_later),
-    .header_ahead   (header_ahead),
+    .header_late    (header_late),
     .claim_valid    (claim_valid),
     .settle_valid   (settle_valid),
     .claim_entry    (claim_entry),
@@ -644,11 +646,12 @@ module shrimp_upe
     .head_index     (head_index),
     .enable_mask    (enable_mask),
     .floor_valid    (floor_valid),
+    .floor_open     (floor_open),
     .header_offered (header_offered),
     .header_slot    (header_slot),
     .header_first   (header_first),
     .header_later   (header_later),
-    .header_ahead   (header_ahead),
+    .header_late    (header_late),
     .claim_valid    (claim_valid),
     .settle_valid   (settle_valid),
     .claim_entry    (claim_entry),

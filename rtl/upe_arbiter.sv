@@ -14,11 +14,12 @@ module upe_arbiter
   input  logic [10:0]            head_index,
   input  logic [CARRIERS-1:0]    enable_mask,
   input  logic                   floor_valid,
+  input  logic                   floor_open,
   output logic [CARRIERS-1:0]    header_offered,
   output logic [CARRIERS*8-1:0]  header_slot,
   output logic [CARRIERS-1:0]    header_first,
   output logic [CARRIERS-1:0]    header_later,
-  output logic [CARRIERS-1:0]    header_ahead,
+  output logic [CARRIERS-1:0]    header_late,
 
   output logic                   claim_valid,
   output logic                   settle_valid,
@@ -52,14 +53,17 @@ module upe_arbiter
   // correct against an older head
   logic                view_joined;
   logic [7:0]          view_slot;
-  logic [7:0]          view_slot_before;
   logic [7:0]          view_slot_next;
+  logic [7:0]          view_taken;
+  logic [7:0]          view_taken_before;
   logic [7:0]          view_user;
   logic [8:0]          view_user_next;
   logic [8:0]          view_user_edge;
   logic [CARRIERS-1:0] view_mask;
   logic                view_none;
   logic                view_floor;
+  logic                view_floor_open;
+  logic                view_floor_opened;
   logic [CARRIERS-1:0] view_from;
 
   always_ff @(posedge clk) begin
@@ -72,14 +76,17 @@ module upe_arbiter
 
   always_ff @(posedge clk) begin
     view_slot <= head_slot;
-    view_slot_before <= view_slot;
     view_slot_next <= head_slot + 8'd1;
+    view_taken <= head_slot - 8'd1;
+    view_taken_before <= head_slot - 8'd2;
     view_user <= head_index[10:3];
     view_user_next <= {1'b0, head_index[10:3]} + 9'd1;
     view_user_edge <= {1'b0, head_index[10:3]} + 9'd16;
     view_mask <= enable_mask;
     view_none <= enable_mask == '0;
     view_floor <= floor_valid;
+    view_floor_open <= floor_open;
+    view_floor_opened <= floor_open && !view_floor_open;
     for (int c = 0; c < CARRIERS; c++) begin
       view_from[c] <= 3'(c) >= head_index[2:0];
     end
@@ -114,6 +121,20 @@ module upe_arbiter
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_first
     assign header_first[c] = seen_user[c*8 +: 8] == 8'd0;
+  end
+
+  // links that transferred a beat two cycles ago, whose header seen now is therefore a new one
+  logic [CARRIERS-1:0] moved;
+  logic [CARRIERS-1:0] moved_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      moved <= '0;
+      moved_before <= '0;
+    end else begin
+      moved <= link_ready & link_valid;
+      moved_before <= moved;
+    end
   end
 
   // header decode and window test for every link, registered before the grant
@@ -169,64 +190,37 @@ module upe_arbiter
     assign later_following = view_from[c] || !view_user_next[8] || user != 8'd0;
     assign later = slot_same ? later_same : (slot_following ? later_following : slot_after);
 
-    // Before the join the floor is compared with the carrier's own last slot, not with the header: a
-    // silence of the front end moves the slot numbers on by any amount, and the half-range compare
-    // then places a new slot before the floor. A carrier whose latest header lies before the head slot
-    // is ahead again once a header arrives at least as many numbers after that header as the floor
-    // is, and a header of user 0 that follows later users of the same number is 256 numbers on.
-    logic [7:0] last_slot;
-    logic       last_first;
-    logic       ahead;
-    logic       ahead_next;
-    logic [7:0] step;
-    logic [7:0] step_floor;
-    logic       step_ahead;
+    // Before the join a header is late when it arrives while the floor is open and carries the number
+    // of the last slot that records were taken from, or of the slot before it. The marker rules allow
+    // no other late slot, and no new slot with those numbers inside the window. Each header is judged
+    // once, when it first shows or when the window opens, so that a late header keeps its verdict
+    // while it waits for the join.
+    logic offered_before;
+    logic judge;
+    logic late;
+    logic late_next;
 
-    assign step = slot - last_slot;
-    assign step_floor = view_slot - last_slot;
-    assign step_ahead = step == 8'd0 ? header_first[c] && !last_first : step >= step_floor;
+    assign judge = offered && (!offered_before || moved_before[c] || view_floor_opened);
+    assign late_next = judge ? view_floor_open && (slot == view_taken || slot == view_taken_before) : late;
 
-    always_comb begin
-      if (offered && (view_joined || sort_joined)) begin
-        ahead_next = !slot_before;
-      end else if (offered) begin
-        ahead_next = ahead || step_ahead;
-      end else if (view_joined && !sort_joined) begin
-        ahead_next = 1'b0;
-      end else if (view_slot != view_slot_before) begin
-        ahead_next = ahead && last_slot != view_slot_before;
-      end else begin
-        ahead_next = ahead;
-      end
-    end
-
-    // a silent carrier's last slot is kept within 64 numbers of the head, so that the step test
-    // stays meaningful however long the head runs without it
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        last_slot <= 8'd0;
-        last_first <= 1'b0;
-        ahead <= 1'b0;
+        offered_before <= 1'b0;
+        late <= 1'b0;
       end else begin
-        ahead <= ahead_next;
-        if (offered) begin
-          last_slot <= slot;
-          last_first <= header_first[c];
-        end else if (view_joined && !ahead && step_floor > 8'd64) begin
-          last_slot <= view_slot - 8'd64;
-          last_first <= 1'b0;
-        end
+        offered_before <= offered;
+        late <= late_next;
       end
     end
 
-    assign header_ahead[c] = ahead;
+    assign header_late[c] = late;
 
     // a disabled carrier is drained up to the head slot; records behind the head are drained. Before
     // the join a disabled carrier can still be enabled, so its records are drained only while they
-    // lie before the floor, or while no carrier is enabled
+    // are late, or while no carrier is enabled
     always_ff @(posedge clk) begin
       sort_drain[c] <= offered && (view_mask[c] ? view_joined && record_old
-                                                : (view_joined ? !slot_after : view_none || (view_floor && !ahead_next)));
+                                                : (view_joined ? !slot_after : view_none || (view_floor && late_next)));
       sort_claim[c] <= offered && view_joined && view_mask[c] && record_now && seen_active[c];
       sort_settle[c] <= offered && view_joined && view_mask[c] && record_now && !seen_active[c];
       sort_active[c] <= seen_active[c];

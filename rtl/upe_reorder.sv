@@ -14,11 +14,12 @@ module upe_reorder
   output logic [10:0]           head_index,
   output logic [CARRIERS-1:0]   enable_mask,
   output logic                  floor_valid,
+  output logic                  floor_open,
   input  logic [CARRIERS-1:0]   header_offered,
   input  logic [CARRIERS*8-1:0] header_slot,
   input  logic [CARRIERS-1:0]   header_first,
   input  logic [CARRIERS-1:0]   header_later,
-  input  logic [CARRIERS-1:0]   header_ahead,
+  input  logic [CARRIERS-1:0]   header_late,
 
   input  logic                  claim_valid,
   input  logic                  settle_valid,
@@ -52,8 +53,8 @@ module upe_reorder
 
   // join after reset or after a slot boundary with no carrier enabled: wait for a header on every
   // enabled carrier, then start at the latest slot that each of them can still send whole. A carrier
-  // whose headers still lie before the floor counts from the floor; steps 0 to 7 take a carrier's
-  // slot, each is adjusted in the next cycle and compared in the one after
+  // whose header is late counts from the floor; steps 0 to 7 take a carrier's slot, each is adjusted
+  // in the next cycle and compared in the one after
   logic       scanning;
   logic [3:0] scan_step;
   logic       scan_adjust;
@@ -72,7 +73,7 @@ module upe_reorder
   logic [7:0] scan_next;
   logic       scan_behind;
 
-  assign scan_behind = floor_valid && !header_ahead[scan_step[2:0]];
+  assign scan_behind = floor_valid && header_late[scan_step[2:0]];
 
   always_ff @(posedge clk) begin
     scan_slot <= scan_behind ? head_slot : header_slot[scan_step[2:0]*8 +: 8];
@@ -93,12 +94,45 @@ module upe_reorder
 
   assign joining = scanning || scan_adjust || scan_compare;
 
-  // Before the join the head slot holds the floor, the slot after the last head slot. The arbiter
-  // drains by a mask up to three cycles old, so the join starts only once the mask has stood for five
-  // cycles, when no header that the scan reads can still be drained under an older mask.
+  // Before the join the head slot holds the floor, the slot after the last slot that records were
+  // taken from. The arbiter drains by a mask up to three cycles old, so the join starts only once the
+  // mask has stood for five cycles, when no header that the scan reads can still be drained under an
+  // older mask.
   localparam int MASK_SETTLE = 4;
 
   logic [2:0] mask_steady;
+
+  // last slot that records were taken from, and the cycles since; a late header of it or of the slot
+  // before it arrives within 131,072 cycles under the marker rules
+  localparam int FLOOR_WINDOW_BITS = 17;
+
+  logic                       taken;
+  logic                       taken_valid;
+  logic [7:0]                 taken_slot;
+  logic [7:0]                 floor_next;
+  logic [FLOOR_WINDOW_BITS:0] taken_age;
+
+  assign taken = claim_valid || settle_valid;
+  assign floor_next = (taken ? head_slot : taken_slot) + 8'd1;
+  assign floor_open = floor_valid && !taken_age[FLOOR_WINDOW_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      taken_valid <= 1'b0;
+      taken_age <= (FLOOR_WINDOW_BITS + 1)'(1) << FLOOR_WINDOW_BITS;
+    end else if (taken) begin
+      taken_valid <= 1'b1;
+      taken_age <= '0;
+    end else if (!taken_age[FLOOR_WINDOW_BITS]) begin
+      taken_age <= taken_age + (FLOOR_WINDOW_BITS + 1)'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      taken_slot <= head_slot;
+    end
+  end
 
   // head of the window
   logic [WINDOW-1:0] claimed;
@@ -260,7 +294,8 @@ module upe_reorder
         // through slots that no carrier has offered and leave their records behind it
         if (carrier_enable == '0) begin
           joined <= 1'b0;
-          floor_valid <= 1'b1;
+          floor_valid <= taken_valid || taken;
+          head_slot <= floor_next;
           mask_steady <= 3'd0;
         end
       end else begin
