@@ -88,6 +88,8 @@ rel4e2, top ECO pass 2     top     ECO route (36)   n/a        n/a           n/a
 d1, top                    top     final (32)       -50.8      n/a           -45       1      0 edges       reset branch; GR -7.7 ps
 rel5, top                  top     global route     -14.2(GR)  -0.12 (GR)    n/a       n/a    0 edges       7521965, per-carrier join
 rel5, top route            top     detailed (37)    n/a        n/a           n/a       269    n/a           route did not converge
+rel6, top                  top     global route     -7.5 (38)  -0.13 (GR)    n/a       n/a    0 edges       197e201, chains by arrival
+rel6, top route            top     detailed (39)    n/a        n/a           n/a       802    n/a           ended by the session's stop
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -137,4 +139,6 @@ route and first ECO pass).
 (35) the flow's extraction after the first ECO pass and its SLVT swap, with the flow's constraints; DRC the router's count at its 25th iteration; the second pass's figures are in row rel4e2.
 (36) the router's count at the 25th iteration of the second pass's third route attempt, after two attempts stopped on pins without access (``top_place.rst``, run rel4).
 (37) the router's count at its 25th iteration, after 3 hours 45 minutes on 10 threads, every marker in one 10 x 13 um spot west of K; the run was ended there (``top_place.rst``, run rel5).
+(38) the flow's estimate at global route on the worst functional endpoint; the flow's worst, -106.2 ps, is a scan hop that the flow times at the core clock with the scan enable free (``top_place.rst``, run rel6).
+(39) the router's count at its 5th iteration; the session's stop ended the run in its 6th, and no result of it was kept.
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.
