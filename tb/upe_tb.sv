@@ -69,6 +69,7 @@ module upe_tb;
   localparam int MASK_IDLE = 9;
   localparam int MASK_SILENCE = 10;
   localparam int MASK_LATE = 11;
+  localparam int MASK_RESUME = 12;
 
   // pilot beat
   localparam int BEAT_BITS = 65;
@@ -1973,8 +1974,8 @@ module upe_tb;
                        32'h1000 | 32'(held_kernel(c, users[index])) << 8 | 32'(held_gain(c, users[index])));
   endtask
 
-  // one slot on every carrier, and the rest of its SLOT_CYCLES idle
-  task automatic offer_all(int users[$], logic [15:0] slot);
+  // one slot on every carrier, and the rest of its spacing idle
+  task automatic offer_all(int users[$], logic [15:0] slot, int spacing = SLOT_CYCLES);
     longint started;
     int done;
     started = cycle;
@@ -1989,7 +1990,7 @@ module upe_tb;
       join_none
     while (done < CARRIERS)
       @(posedge clk);
-    while (cycle - started < SLOT_CYCLES)
+    while (cycle - started < spacing)
       @(posedge clk);
     #(DRIVE_DELAY);
   endtask
@@ -2280,9 +2281,9 @@ module upe_tb;
   // Carrier 0 alone is enabled for a slot whose markers on carriers 1 to 7
   // come late. Every carrier is disabled once carrier 0's words of the slot
   // are sent, and carriers 1 to 7 are enabled again long before their
-  // markers. The late slot is the head
-  // slot in which the last carrier was disabled, so it gives no word of
-  // carriers 1 to 7, and the two slots after it are sent whole for them.
+  // markers. The late slot is the head slot in which the last carrier was
+  // disabled, so it gives no word of carriers 1 to 7, and the two slots after
+  // it are sent whole for them.
   // Cycles are counted from carrier 0's marker of the late slot (T).
   int late_users[$] = '{1, 2, 3, 4, 5, 6};
   int late_marker_delays[$] = '{30000, 20000};
@@ -2331,9 +2332,10 @@ module upe_tb;
 
   // The captured words of consecutive slots, each sent whole for the
   // carriers of its mask and for no other carrier, with the gains of unheld
-  // users. A call fails at most four times.
+  // users that each carrier finalized a given number of times before the
+  // first slot. A call fails at most four times.
   task automatic check_masked_slots(string what, logic [15:0] first_slot, logic [7:0] masks[$], int users[$],
-                                    realtime origin);
+                                    realtime origin, int finalized_before [CARRIERS] = '{default: 0});
     logic [63:0] results[$];
     logic [31:0] gains [CARRIERS][$];
     int finalized [CARRIERS];
@@ -2389,7 +2391,7 @@ module upe_tb;
     // whole slots
     missing = "";
     for (int c = 0; c < CARRIERS; c++)
-      finalized[c] = 0;
+      finalized[c] = finalized_before[c];
     foreach (masks[index]) begin
       logic [15:0] slot;
       int carrier_results [CARRIERS];
@@ -2429,9 +2431,29 @@ module upe_tb;
     compare_words(what, results, gains);
   endtask
 
-  task automatic enable_with_late_markers(int late, logic [15:0] slot);
+  // a core reset, the users' own start gains on every carrier, the discarded
+  // slot before the first, and capture from a clean start
+  task automatic restart_with_gains(int users[$], logic [15:0] slot, int spacing);
     logic [31:0] value;
     int outcome;
+
+    apply_reset(CORE);
+    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+    foreach (users[index])
+      for (int c = 0; c < CARRIERS; c++)
+        write_register(context_address(c, users[index], 2), 32'(start_gain(c, users[index])));
+    discard_slot(slot - 16'd1);
+    repeat (spacing)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    captured_results.delete();
+    captured_result_at.delete();
+    captured_gains.delete();
+    captured_gain_at.delete();
+    capture_outputs = 1'b1;
+  endtask
+
+  task automatic enable_with_late_markers(int late, logic [15:0] slot);
     int done;
     longint marked;
     realtime marked_at;
@@ -2443,20 +2465,7 @@ module upe_tb;
     string what;
 
     allow_cycles(late + 8 * SLOT_CYCLES);
-    apply_reset(CORE);
-    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
-    foreach (late_users[index])
-      for (int c = 0; c < CARRIERS; c++)
-        write_register(context_address(c, late_users[index], 2), 32'(start_gain(c, late_users[index])));
-    discard_slot(slot - 16'd1);
-    repeat (SLOT_CYCLES)
-      @(posedge clk);
-    #(DRIVE_DELAY);
-    captured_results.delete();
-    captured_result_at.delete();
-    captured_gains.delete();
-    captured_gain_at.delete();
-    capture_outputs = 1'b1;
+    restart_with_gains(late_users, slot, SLOT_CYCLES);
     what = $sformatf("slot markers %0d cycles late on carriers 1 to 7", late);
 
     // the join slot, sent whole with every carrier enabled
@@ -2536,6 +2545,117 @@ module upe_tb;
     check_masked_slots(what, slot, '{8'hff, 8'h01, 8'hfe, 8'hfe}, late_users, marked_at);
     $display("bench: %s: %0d result and %0d gain words from slots %h to %h", what, captured_results.size(),
              captured_gains.size(), slot, late_slot + 16'd2);
+  endtask
+
+  // Carrier 0 alone is enabled for a number of slots after the join, while
+  // carriers 1 to 7 send nothing. Every carrier is then disabled for one
+  // more slot of carrier 0, and the front end is silent while its slot
+  // numbers move on by a number of slots. The enable is written after the
+  // silence with no readout under way, so the first slot after it is sent
+  // whole on every carrier. Carriers 1 to 7 resume 262 and 272 slots after
+  // their last slot. Cycles are counted from the join slot's first beat
+  // before the enable, and from the enable's acknowledge (T) after it.
+  localparam int LONE_SLOT_CYCLES = 2200;
+  int lone_users[$] = '{5, 6};
+  int lone_slots[$] = '{10, 70};
+  int lone_jumps[$] = '{250, 200};
+
+  task automatic enable_after_lone_carrier(int lone, int silent, logic [15:0] slot);
+    int finalized [CARRIERS];
+    logic [7:0] masks[$];
+    realtime joined_at;
+    realtime enabled_at;
+    int results_before;
+    int gains_before;
+    int earlier_results;
+    int earlier_gains;
+    string first_earlier;
+    longint settled;
+    logic [15:0] resumed;
+    string what;
+
+    allow_cycles(SILENCE_IDLE + ENABLE_SETTLE + (lone + 10) * SLOT_CYCLES);
+    restart_with_gains(lone_users, slot, LONE_SLOT_CYCLES);
+    what = $sformatf("carrier 0 alone for %0d slots, then CARRIER_ENABLE at 0 for a slot and %0d silent slots", lone, silent);
+
+    // the join slot on every carrier
+    joined_at = $realtime;
+    offer_all(lone_users, slot, LONE_SLOT_CYCLES);
+    masks.push_back(8'hff);
+    wait_results(CARRIERS * lone_users.size(), $sformatf("%s, slot %h", what, slot));
+
+    // carrier 0 alone
+    write_register(CARRIER_ENABLE, 32'h01);
+    for (int index = 1; index <= lone; index++) begin
+      longint started;
+      started = cycle;
+      offer_slot(0, lone_users, slot + 16'(index));
+      while (cycle - started < LONE_SLOT_CYCLES)
+        @(posedge clk);
+      #(DRIVE_DELAY);
+      masks.push_back(8'h01);
+    end
+    wait_results((CARRIERS + lone) * lone_users.size(), $sformatf("%s, carrier 0 to slot %h", what, slot + 16'(lone)));
+
+    // one more slot of carrier 0 with every carrier disabled, then the silence
+    write_register(CARRIER_ENABLE, 32'h00);
+    offer_slot(0, lone_users, slot + 16'(lone + 1));
+    masks.push_back(8'h00);
+    repeat (SILENCE_IDLE)
+      @(posedge clk);
+    check_masked_slots($sformatf("%s, before the enable", what), slot, masks, lone_users, joined_at);
+    results_before = captured_results.size();
+    gains_before = captured_gains.size();
+    captured_results.delete();
+    captured_result_at.delete();
+    captured_gains.delete();
+    captured_gain_at.delete();
+
+    // enable with no readout under way, then slots on every carrier
+    #(DRIVE_DELAY);
+    write_register(CARRIER_ENABLE, 32'hff);
+    enabled_at = $realtime;
+    repeat (ENABLE_SETTLE)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    resumed = slot + 16'(lone + 2 + silent);
+    for (int index = 0; index < SLOTS_AFTER_ENABLE; index++)
+      offer_all(lone_users, resumed + 16'(index), LONE_SLOT_CYCLES);
+    settled = cycle;
+    while (captured_results.size() < SLOTS_AFTER_ENABLE * CARRIERS * lone_users.size() && cycle - settled < LONE_SLOT_CYCLES)
+      @(posedge clk);
+    repeat (300)
+      @(posedge clk);
+    capture_outputs = 1'b0;
+
+    // no word of a slot before the enable
+    earlier_results = 0;
+    earlier_gains = 0;
+    first_earlier = "";
+    foreach (captured_results[index])
+      if (7'(captured_results[index][6:0] - resumed[6:0]) >= 7'(SLOTS_AFTER_ENABLE)) begin
+        earlier_results++;
+        if (first_earlier == "")
+          first_earlier = $sformatf("result word %0d (slot field %h, user %0d, carrier %0d) at T + %0d", index,
+                                    captured_results[index][6:0], captured_results[index][60:53],
+                                    captured_results[index][63:61], cycles_between(enabled_at, captured_result_at[index]));
+      end
+    foreach (captured_gains[index])
+      if (8'(captured_gains[index][7:0] - resumed[7:0]) >= 8'(SLOTS_AFTER_ENABLE))
+        earlier_gains++;
+    if (earlier_results > 0 || earlier_gains > 0)
+      fail($sformatf("%s: %0d result and %0d gain words of slots before the enable, the first %s", what, earlier_results,
+                     earlier_gains, first_earlier));
+
+    // finalizings before the enable
+    finalized[0] = lone + 1;
+    for (int c = 1; c < CARRIERS; c++)
+      finalized[c] = 1;
+    check_masked_slots($sformatf("%s, after the enable", what), resumed, '{8'hff, 8'hff, 8'hff}, lone_users, enabled_at,
+                       finalized);
+    $display("bench: %s: %0d result and %0d gain words from slots %h to %h, %0d and %0d from slots %h to %h", what,
+             results_before, gains_before, slot, slot + 16'(lone + 1), captured_results.size(), captured_gains.size(), resumed,
+             resumed + 16'(SLOTS_AFTER_ENABLE - 1));
   endtask
 
   task automatic power_up();
@@ -2622,7 +2742,7 @@ module upe_tb;
         resets = '{BOTH, BOTH, BOTH, 0};
       end
       "enable": begin
-        steps = '{JOIN_ENABLE, MASK_IDLE, MASK_SILENCE, MASK_LATE};
+        steps = '{JOIN_ENABLE, MASK_IDLE, MASK_SILENCE, MASK_LATE, MASK_RESUME};
       end
       "regs": begin
         steps = '{MAP, CUT, JOIN, BACKLOG};
@@ -2700,6 +2820,11 @@ module upe_tb;
         register_access(ALIVE, 1'b0, '0, '0, value, outcome);
         foreach (late_marker_delays[trial])
           enable_with_late_markers(late_marker_delays[trial], 16'h1100 + 16'(16 * trial));
+        continue;
+      end
+      if (steps[index] == MASK_RESUME) begin
+        foreach (lone_slots[trial])
+          enable_after_lone_carrier(lone_slots[trial], lone_jumps[trial], 16'h1200 + 16'(512 * trial));
         continue;
       end
 
