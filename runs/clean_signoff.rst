@@ -160,3 +160,26 @@ partition sign-off                              23:48        11 min
 The sign-off says SIGNOFF PASS with 30 groups passed, the lock among them, with setup +1.7 ps at
 SS, hold +12.2 ps at FF, power 30.95 mW, mutants 28 of 30 and 19 of 20, the same figures as runs
 rel2 and rel3.
+
+Run rel7: the partition on a new machine
+----------------------------------------
+
+The session that made run ``rel7`` started on a machine with an empty build cache.
+``make publish-upe_carrier`` ran in a fresh clone of 197e201 (the partition's sources and flow are
+those of 79a51a1) on its pinned 8 threads, and ``make signoff-upe_carrier`` followed on the
+published results. The clone then moved to 46dab7f, whose changes touch only the top, for the top's
+half (``top_place.rst``, run rel7).
+
+=============================================  ===========  ===========
+stage                                          started      took
+=============================================  ===========  ===========
+partition, publish to views                     00:59        114 min
+partition sign-off                              02:53        12 min
+=============================================  ===========  ===========
+
+The sign-off says SIGNOFF PASS with 29 groups passed, with setup +1.7 ps at SS, hold +12.2 ps at
+FF, power 30.95 mW and mutants 28 of 30 and 19 of 20, the same figures as runs rel2 to rel4. The
+lock group was not applicable, because the clone lies outside the project's checkout, where the
+locked limits are not found. The limits that the run read are the project's copies, which equal
+the lock.
+

@@ -90,6 +90,7 @@ rel5, top                  top     global route     -14.2(GR)  -0.12 (GR)    n/a
 rel5, top route            top     detailed (37)    n/a        n/a           n/a       269    n/a           route did not converge
 rel6, top                  top     global route     -7.5 (38)  -0.13 (GR)    n/a       n/a    0 edges       197e201, chains by arrival
 rel6, top route            top     detailed (39)    n/a        n/a           n/a       802    n/a           ended by the session's stop
+rel7, make publish         part.   sign-off (40)    +1.7       0.00          +12 (FF)  0      0 edges       197e201, new machine
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -141,4 +142,5 @@ route and first ECO pass).
 (37) the router's count at its 25th iteration, after 3 hours 45 minutes on 10 threads, every marker in one 10 x 13 um spot west of K; the run was ended there (``top_place.rst``, run rel5).
 (38) the flow's estimate at global route on the worst functional endpoint; the flow's worst, -106.2 ps, is a scan hop that the flow times at the core clock with the scan enable free (``top_place.rst``, run rel6).
 (39) the router's count at its 5th iteration; the session's stop ended the run in its 6th, and no result of it was kept.
+(40) the partition's publish and sign-off in a fresh clone on an empty build cache, SIGNOFF PASS, the lock group not applicable outside the checkout, figures equal to run rel4's (``clean_signoff.rst``).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.
