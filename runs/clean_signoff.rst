@@ -177,9 +177,10 @@ partition, publish to views                     00:59        114 min
 partition sign-off                              02:53        12 min
 =============================================  ===========  ===========
 
-The sign-off says SIGNOFF PASS with 29 groups passed, with setup +1.7 ps at SS, hold +12.2 ps at
-FF, power 30.95 mW and mutants 28 of 30 and 19 of 20, the same figures as runs rel2 to rel4. The
-lock group was not applicable, because the clone lies outside the project's checkout, where the
-locked limits are not found. The limits that the run read are the project's copies, which equal
-the lock.
+The sign-off in the clone says SIGNOFF PASS with 29 groups passed, with setup +1.7 ps at SS, hold
++12.2 ps at FF, power 30.95 mW and mutants 28 of 30 and 19 of 20, the same figures as runs rel2 to
+rel4. Its lock group was not applicable, because the clone lies outside the project's checkout and
+the command found no locked limits beside it. The sign-off was therefore run again from the
+project's checkout at 042d19b on the same build (4 threads, 24 minutes beside the top's detailed
+route): SIGNOFF PASS with 30 groups passed, the lock among them, and the same figures.
 

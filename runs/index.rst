@@ -142,5 +142,5 @@ route and first ECO pass).
 (37) the router's count at its 25th iteration, after 3 hours 45 minutes on 10 threads, every marker in one 10 x 13 um spot west of K; the run was ended there (``top_place.rst``, run rel5).
 (38) the flow's estimate at global route on the worst functional endpoint; the flow's worst, -106.2 ps, is a scan hop that the flow times at the core clock with the scan enable free (``top_place.rst``, run rel6).
 (39) the router's count at its 5th iteration; the session's stop ended the run in its 6th, and no result of it was kept.
-(40) the partition's publish and sign-off in a fresh clone on an empty build cache, SIGNOFF PASS, the lock group not applicable outside the checkout, figures equal to run rel4's (``clean_signoff.rst``).
+(40) the partition's publish and sign-off in a fresh clone on an empty build cache, SIGNOFF PASS; run again from the project's checkout on that build, SIGNOFF PASS with the lock; figures equal to run rel4's (``clean_signoff.rst``).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

@@ -71,8 +71,8 @@ derated by 10%, so it is an estimate.
 | RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO passes | h; q6j |
 | withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6j |
 | scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 29 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6j; q3 |
-| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value. Top 27 of 30 and 19 of 20 on 9db5225 with the enable run's late-marker step, and on 88e1549 with its silence step (the same four survivors), and on the mended RTL with the bench's enable run (commit f5a79ba, CI in a clean clone), the same on b4f9492 with the bench's link backlog and disable race, 27 of 30 and 15 of 20 before them; the four survivors are argued in `doc/design_review.rst` | h, partition sign-off; rel2; 9db5225; 88e1549; f5a79ba; b4f9492 |
-| coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches; top 99.5% of lines and 98.3% of branches | h, partition sign-off; f5a79ba, CI |
+| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value. Top 27 of 30 and 19 of 20 on cd9ac9e (the RTL of 46dab7f) with the enable run's resume step, CI in a clean clone, the same four survivors, and on 9db5225 with the enable run's late-marker step, and on 88e1549 with its silence step (the same four survivors), and on the mended RTL with the bench's enable run (commit f5a79ba, CI in a clean clone), the same on b4f9492 with the bench's link backlog and disable race, 27 of 30 and 15 of 20 before them; the four survivors are argued in `doc/design_review.rst` | h, partition sign-off; rel2; cd9ac9e; 9db5225; 88e1549; f5a79ba; b4f9492 |
+| coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches; top 99.8% of lines and 98.7% of branches | h, partition sign-off; cd9ac9e, CI |
 
 ## RTL freeze
 
@@ -97,7 +97,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 |---|---|
 | `make` | builds both levels to GDS and publishes results and views under `build/upe_carrier` and `build/shrimp_upe` (netlists, database, GDS, SPEF, SDC, the partition's LEF and Liberty at slow, typical and fast, each written in a session of its own) |
 | `make signoff` | the partition to GDS and its `signoff` run, then the top as a step of its own, then `signoff` on the top, the scan shift simulations, the SLVT share, flat timing, clock tree, withdrawn-macro, floorplan and latency checks, each own check also on its bad input. The top's global route must end without overflow; while the top does not route, its step and every step that needs it fail and the partition's steps still run |
-| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (25 minutes for 5c1da9a in a clean clone with an empty HOME, niced beside the top's detailed route on 10 threads, 15 of 15 steps passing; 12 minutes for 4846f65 beside the top's placement): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, the register port's reset bench, and the latency table of the top's RTL bench |
+| `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (15 minutes for cd9ac9e in a clean clone with an empty HOME, niced beside the partition's ECO passes on 8 threads, 15 of 15 steps passing; 25 minutes for 5c1da9a beside the top's detailed route on 10 threads): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, the register port's reset bench, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
 | `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs one such pass on the routed top, and the top's results are published from it |
