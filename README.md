@@ -18,10 +18,11 @@ rebuilt it and passed again, as did run rel4's rebuild of 8a04b12 on an empty bu
 same figures. The top's RTL changed at commit f5a79ba (a request issued only once
 both reset synchronizers of the register port have released, a return to the join when no carrier
 is enabled at a slot boundary, and a join that starts at a slot that every enabled carrier can send
-whole), at 88e1549 (a join floor that a silence of the front end cannot hold) and at 7521965
-(the floor judged against each carrier's own last slot and kept until the join, so that a late
-slot is not entered again). The top of that RTL has not been signed off; runs rel4 and rel5 lay it
-out (see Status). The
+whole), at 88e1549 (a join floor that a silence of the front end cannot hold), at 7521965 (the
+floor judged against each carrier's own last slot) and at 46dab7f (a late header told from a new
+slot by its number and by a window of 131,072 cycles after the last record taken, with no
+carrier's history kept, so that a silence of any length loses no slot). The top of the current
+RTL is not signed off; run rel7 lays it out (see Status). The
 figures below for the top are those of the RTL before these changes. That top `shrimp_upe` was routed and through
 two ECO passes (run q6 with passes q6i and q6j, commit 741b2af's flow on 14 threads,
 `runs/top_place.rst`), and its whole sign-off run says SIGNOFF PASS with 29 groups passed: setup
