@@ -3,7 +3,7 @@ Shrimp-UPE integration notes
 
 Shrimp-UPE is delivered to chip integration as one hard block, ``shrimp_upe``, of 489.24 x 244.62 um on ASAP7. It contains eight placed copies of the hardened carrier partition ``upe_carrier``, with six ``fakeram_256x64`` macros in each, and one ``fakeregfile_128x64`` at the top. Its ports, streams and registers are defined in the Shrimp-UPE interface specification, and its function in the Shrimp-UPE specification.
 
-The block is not signed off as a whole. The partition ``upe_carrier`` is signed off on the changed RTL: its whole sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c, project record "Partition closure: accumulate loop and routed ECO"), and ``make`` publishes it under ``build/upe_carrier``. The top's RTL changed after its last sign-off (a register-port reset fix, the join rules with no carrier enabled, and a join floor that each carrier's own slot history moves past, so that a silence of the front end cannot hold the head and a late slot is not entered again), and the top of the current RTL is not yet signed off. The top of the earlier RTL passes the sign-off command (pass q6j of run q6), but the project's flat timing of both levels misses setup on pilot paths there. No top views are released, and ``make handoff HANDOFF_LEVELS=upe_carrier`` gathers the partition's views alone. Each miss stands in ``signoff/pending`` with its figure.
+The block is not signed off as a whole. The partition ``upe_carrier`` is signed off on the changed RTL: its whole sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c, project record "Partition closure: accumulate loop and routed ECO"), and ``make`` publishes it under ``build/upe_carrier``. The top's RTL changed after its last sign-off (a register-port reset fix, the join rules with no carrier enabled, and a join that tells a late slot marker from a new slot by its slot number and by the time since the last record taken, so that no silence of the front end loses a slot and a late slot is not entered again), and the top of the current RTL is not yet signed off. The top of the earlier RTL passes the sign-off command (pass q6j of run q6), but the project's flat timing of both levels misses setup on pilot paths there. No top views are released, and ``make handoff HANDOFF_LEVELS=upe_carrier`` gathers the partition's views alone. Each miss stands in ``signoff/pending`` with its figure.
 
 Top figures below that come from the routed pass on the frozen RTL (top of commit 2618a7d, project record "Routed pass of both levels") are marked *(routed pass)*. Where the changed RTL alters them, this document gives the design as the specification fixes it and marks the figure *(final run)*. Such a figure has not been measured.
 
@@ -147,6 +147,8 @@ The top's pins, read from its LEF in the routed pass, lie on the die edge. The c
      - (217.728, 1.152)
 
 Every partition is placed R0. The pilot buses of carriers 4 to 7 reach the east column through the row channels, with no register at the top. In the routed pass each carrier has 66 pilot pins for the 64-bit beat. The 65-bit beat adds ``pilot_data[65c+64]`` to each group, and carrier c's bits become ``pilot_data[65c+64:65c]``. Their positions *(final run)* follow the same groups.
+
+The eight carriers' front ends must keep their slot markers in step, as the interface specification's Marker beat rules state: no carrier marks a slot after another has marked the slot two later, and none more than 65,536 ``clk`` cycles after another carrier's marker of that slot or a later one. Front ends that run on the base station's common frame timing meet both rules. The top relies on them to drain a late marker's slot after every carrier was disabled.
 
 The partition is 202.752 x 54.576 um. Its pins, read from its LEF of run h, are on M4:
 
@@ -360,7 +362,7 @@ Open items
 
 ``signoff/pending`` lists every miss with its figure and cause. The ones that concern integration are:
 
-- The top of the changed RTL is routed and through its two ECO passes (passes q6i and q6j of run q6), and its whole sign-off run says SIGNOFF PASS: setup +5.1 ps at SS, hold +8.3 ps at FF, no slew or routing miss, DRC and LVS clean. Flat timing of both levels misses setup by 44.8 ps at SS on pilot paths into the east column's partitions, where the top brings up to 189 ps of slew to partition pins whose views assume an ideal slew (see Port budgets and timing views). The views now limit that slew to 40 ps. A top routed on them (run q7) misses the same paths by 34.1 ps after its route, since flat timing also takes its clock reference over the partitions' registers and derates the partition's own clock, and its first ECO pass did not route. The top of the RTL of f5a79ba (run rel3, with the flow's 50 ps margin on the pilot inputs) read -10.0 ps on the worst pilot path in flat timing after its route, and its first ECO pass left -58.2 ps of setup on a reset path into a link slice's clock-gate enable. The flow now gives the gate enables a branch of the reset of their own. The top of the current RTL (run rel4) is routed with no marker and reads -45.1 ps of setup and -14.8 ps of hold in flat timing before its ECO passes, on a write-back path of the register port. The top of the current RTL (run rel5, commit 7521965) did not finish its detailed route (269 markers in one crowded spot west of K at its 25th iteration), so the top's views are not released.
+- The top of the changed RTL is routed and through its two ECO passes (passes q6i and q6j of run q6), and its whole sign-off run says SIGNOFF PASS: setup +5.1 ps at SS, hold +8.3 ps at FF, no slew or routing miss, DRC and LVS clean. Flat timing of both levels misses setup by 44.8 ps at SS on pilot paths into the east column's partitions, where the top brings up to 189 ps of slew to partition pins whose views assume an ideal slew (see Port budgets and timing views). The views now limit that slew to 40 ps. A top routed on them (run q7) misses the same paths by 34.1 ps after its route, since flat timing also takes its clock reference over the partitions' registers and derates the partition's own clock, and its first ECO pass did not route. The top of the RTL of f5a79ba (run rel3, with the flow's 50 ps margin on the pilot inputs) read -10.0 ps on the worst pilot path in flat timing after its route, and its first ECO pass left -58.2 ps of setup on a reset path into a link slice's clock-gate enable. The flow now gives the gate enables a branch of the reset of their own. The top of 88e1549 (run rel4) is routed with no marker and reads -45.1 ps of setup and -14.8 ps of hold in flat timing before its ECO passes, on a write-back path of the register port. The top of 7521965 (run rel5) did not finish its detailed route (269 markers in one crowded spot west of K at its 25th iteration). The top of the current RTL (run rel7, commit 46dab7f) is routed with no marker and through its first ECO pass (-24.9 ps of setup and -52.4 ps of hold on the flow's extraction), but it is not signed off, so the top's views are not released.
 - The routed pass's top missed setup by 667 ps at SS and hold by 58.6 ps, its static drop was 17.5%, and its GDS had DRC markers at the rail stacks *(routed pass)*. The link slices, the write-back slice, the new grid and the rail connections address these *(final run)*.
 - The partition closes setup at SS with 1.7 ps to spare, so hold and setup inside a partition can read a few ps worse in flat timing than alone.
 - The LEF obstructs the keep-out on every layer, as described under Keep-out.
