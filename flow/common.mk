@@ -77,6 +77,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export ECO_HOLD_MARGIN ?= 12
 export ECO_RAM_HOLD_EXTRA ?= 15
 export ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_L
+# up to four delay cells a pin; a level may allow more of the deep cell while
+# the pin's setup slack stays above the floor (ps)
+export ECO_HOLD_ROUNDS ?= 4
+export ECO_HOLD_DEEP_CELL ?= $(ECO_HOLD_CELL)
+export ECO_HOLD_SETUP_FLOOR ?= 40
 export ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
 export ECO_PORT_BUFFER_REACH ?= 10
 export ECO_PORT_REPEATER_REACH ?= 40
@@ -85,6 +90,9 @@ export ECO_REPEATER_CELL ?= BUFx12f_ASAP7_75t_SL
 # setup by Vt swap on the routed level; the share stays under the Vt-mix target of 28%
 export ECO_SETUP_MARGIN ?= 5
 export ECO_SLVT_SHARE ?= 0.27
+# larger drives where the swap leaves a path short (flow/eco_size.tcl)
+export ECO_SETUP_SIZING ?= 0
+export ECO_SIZING_ROUNDS ?= 3
 # The partition's ECO routes end in 7 iterations. The top's of run q3 stood at
 # 46 violations from iteration 28 to 44, at up to 15 minutes an iteration, so
 # the ECO's router stops at iteration 40 and what it leaves stands in sign-off.

@@ -354,6 +354,11 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 # since the moved input buffers' wires are new only then
 vt_swap $block $setup_margin 0
 
+# what the swap leaves goes to larger drives (flow/eco_size.tcl)
+if { [env_var_equals ECO_SETUP_SIZING 1] } {
+  source [file join [file dirname [info script]] eco_size.tcl]
+}
+
 proc pin_location { pin } {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
@@ -393,17 +398,25 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
   lappend hold_pins [get_full_name $pin]
 }
 puts "eco: [llength $hold_pins] pins below the hold margin of $hold_margin ps ($ram_hold_margin ps at RAM pins)"
+# Past the fourth cell a pin takes the deep cell, and only while its setup
+# slack stays above ECO_HOLD_SETUP_FLOOR, so that a deep hold miss does not
+# turn into a setup miss.
+set hold_rounds [expr { [info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 4 }]
 set count 0
 foreach name $hold_pins {
-  for { set round 0 } { $round < 4 } { incr round } {
+  for { set round 0 } { $round < $hold_rounds } { incr round } {
     set pin [get_pins $name]
     set slack [get_property $pin slack_min]
     if { $slack >= [pin_hold_margin $pin] } {
       break
     }
+    if { $round >= 4 && [get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_FLOOR) } {
+      break
+    }
     note_net $pin
     set buffer eco_hold_$count
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [pin_location $pin] \
+    set cell [expr { $round < 4 ? $hold_cell : $::env(ECO_HOLD_DEEP_CELL) }]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_location $pin] \
       -buffer_name $buffer -net_name eco_hold_net_$count
     incr count
     note_net $pin

@@ -19,6 +19,25 @@ proc vt_counts { block } {
   }
   return [list $counted $slvt]
 }
+# the combinational cells that drive a path's pins
+proc path_gates { path } {
+  set gates {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [$db_inst getMaster]
+    if { [$master isSequential] || [$master isBlock] || [$db_inst isDoNotTouch] } {
+      continue
+    }
+    lappend gates $inst
+  }
+  return $gates
+}
+
 proc vt_swap { block setup_margin from_ports } {
   lassign [vt_counts $block] vt_counted vt_slvt
   set vt_budget [expr { int(floor($::env(ECO_SLVT_SHARE) * $vt_counted)) - $vt_slvt }]
@@ -30,18 +49,9 @@ proc vt_swap { block setup_margin from_ports } {
       if { !$from_ports && [get_property [get_property $path startpoint] is_port] } {
         continue
       }
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
-          continue
-        }
-        set inst [get_cells -of_objects $pin]
+      foreach inst [path_gates $path] {
         set db_inst [sta::sta_to_db_inst $inst]
-        set master [$db_inst getMaster]
-        if { [$master isSequential] || [$master isBlock] || [$db_inst isDoNotTouch] } {
-          continue
-        }
-        set name [$master getName]
+        set name [[$db_inst getMaster] getName]
         if { ![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin] } {
           continue
         }

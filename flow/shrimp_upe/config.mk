@@ -64,6 +64,17 @@ export ECO_ROUTE_ALL = 1
 export ECO_REROUTE_OBSTRUCTED = 1
 export ECO_REHANG_BRANCH_REGISTERS = 1
 
+# Run rel7's first ECO pass left hold at -52.4 ps, where four delay cells a pin
+# could not reach the margin from -104.3 ps (the reorder RAM's write data and
+# link 7's context slices), and setup at -24.9 ps after its Vt swap. Here a
+# pin takes up to four more delay cells of about 30 ps at FF (HB4, against 10
+# to 14 ps for HB1, and 55 to 62 ps at SS), and the paths that the swap leaves
+# short get larger drives.
+export ECO_HOLD_ROUNDS = 8
+export ECO_HOLD_DEEP_CELL = HB4xp67_ASAP7_75t_L
+export ECO_HOLD_SETUP_FLOOR = 80
+export ECO_SETUP_SIZING = 1
+
 # the partitions' M6 supply shapes and a guard along K's edges become routing
 # obstructions, before the global router's own settings (flow/hooks/fastroute.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/shrimp_upe/route_obstructions.tcl

@@ -143,13 +143,16 @@ and `runs/` the record of every run that decided something):
   clock arrival over both levels' registers and derates the partition's own clock. Run q7's first
   ECO pass stopped with 221 router markers in one 10 x 8 um spot, which hold cells filled: the
   two clock gates of the link slice there were clocked 68 ps apart (`runs/top_place.rst`).
-- The top of the current RTL (7521965, the join judged against each carrier's own last slot) is
-  not signed off. Run rel5 laid it out to global route without overflow (-14.2 ps of setup on the
-  flow's estimate), but its detailed route did not converge: 269 markers at its 25th iteration,
-  after 3 hours 45 minutes on 10 threads, where run rel4 routed to no marker in 45 minutes. Every
-  marker lies in one 10 x 13 um spot of the channel west of K, where 214 hold buffers of the tree's
-  repair and 179 link-slice flops cover 63% of the area. The join's step test also grew the
-  arbiter by about 1,400 gates. The top's ECO passes, views, sign-off and own checks were not run on it (`runs/top_place.rst`, run rel5).
+- The top of the current RTL (46dab7f, the late-header join) is not signed off. Run rel7 laid it
+  out from an empty build cache: global route without overflow (-32.2 ps of setup on the flow's
+  estimate), detailed route to no marker in 49 minutes, and the first ECO pass's full reroute to
+  no marker, with -24.9 ps of setup and -52.4 ps of hold on the flow's extraction after it. Flat
+  timing of both levels on the routed top before any ECO pass reads -44.2 ps of setup and -104.3
+  ps of hold, the flow's own figures. Its second ECO pass was ended by the session's stop before it
+  finished, and its databases were lost with the machine. Runs rel5 and rel6, tops of 7521965, did not
+  finish their detailed routes, rel5 on one crowded spot west of K and rel6 when a session's stop
+  ended it. The last top laid out and signed off as a whole is pass q6j, made by the flow of
+  741b2af on the RTL before f5a79ba (`runs/top_place.rst`, runs rel5 to rel7).
 - The top of 88e1549 (with the reset branch of the gate enables of 4846f65) was laid out by run
   rel4, whose route ended with no marker. Before any ECO pass it missed setup by 45.1 ps at SS and
   hold by 14.8 ps on the flow's extraction, and flat timing read the same figures, on a
