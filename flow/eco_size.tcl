@@ -46,25 +46,39 @@ proc larger_drive { name } {
   return $best
 }
 
+proc endpoint_slack { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set pin [get_ports $name]
+  }
+  return [get_property $pin slack_max]
+}
+
 # Each driver on a path short of the margin takes the next larger drive, one
 # at a time, and keeps it only where its endpoint gains and the level's worst
 # setup slack does not fall. Hold cells and the tree's cells keep their size,
 # since a faster hold cell undoes its own repair.
 set sized [dict create]
 for { set round 0 } { $round < $::env(ECO_SIZING_ROUNDS) } { incr round } {
-  set tried 0
-  set kept 0
+  # the paths go stale at the first edit, so they are read by name first
+  set short {}
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
                   -endpoint_path_count 1 -slack_max $setup_margin] {
-    set endpoint [get_property $path endpoint]
-    foreach inst [path_gates $path] {
+    set gates [lmap inst [path_gates $path] { get_full_name $inst }]
+    lappend short [get_full_name [get_property $path endpoint]] $gates
+  }
+  set tried 0
+  set kept 0
+  foreach {endpoint gates} $short {
+    foreach gate $gates {
+      set inst [get_cells $gate]
       set db_inst [sta::sta_to_db_inst $inst]
       set name [[$db_inst getMaster] getName]
       if { [string match HB* $name] || [string match ICG* $name]
            || [regexp {^(hold|clkbuf|clkload|eco_hold)} [$db_inst getName]] } {
         continue
       }
-      set endpoint_before [get_property $endpoint slack_max]
+      set endpoint_before [endpoint_slack $endpoint]
       if { $endpoint_before >= $setup_margin } {
         break
       }
@@ -75,7 +89,7 @@ for { set round 0 } { $round < $::env(ECO_SIZING_ROUNDS) } { incr round } {
       set worst_before [sta::worst_slack -max]
       replace_cell $inst $larger
       incr tried
-      set endpoint_after [get_property $endpoint slack_max]
+      set endpoint_after [endpoint_slack $endpoint]
       if { $endpoint_after > $endpoint_before + 0.5 && [sta::worst_slack -max] >= $worst_before } {
         dict set sized [$db_inst getName] 1
         incr kept
@@ -84,7 +98,7 @@ for { set round 0 } { $round < $::env(ECO_SIZING_ROUNDS) } { incr round } {
       }
     }
   }
-  puts "eco: sizing round $round, $kept of $tried larger drives kept"
+  puts "eco: sizing round $round, $kept of $tried larger drives kept ([clock format [clock seconds] -format %T])"
   report_worst_slack -max -digits 1
   if { $kept == 0 } {
     break
