@@ -184,3 +184,20 @@ the command found no locked limits beside it. The sign-off was therefore run aga
 project's checkout at 042d19b on the same build (4 threads, 24 minutes beside the top's detailed
 route): SIGNOFF PASS with 30 groups passed, the lock among them, and the same figures.
 
+
+Run rel8: the partition on another new machine
+----------------------------------------------
+
+Run ``rel8`` started again from an empty build cache on a replaced machine. ``make
+publish-upe_carrier`` ran in a fresh clone of the project (the partition's sources and flow are
+those of 79a51a1, and the ECO scripts of 2a5d7f2 leave its passes unchanged) on its pinned 8
+threads, from 14:19 to 18:40, and ``make signoff-upe_carrier`` followed from the project's
+checkout on the published results (4 threads, 40 minutes, beside the top's placement).
+
+The sign-off says SIGNOFF PASS with 30 groups passed, the lock among them, with setup +1.7 ps at
+SS, hold +12.2 ps at FF, power 30.95 mW and 29,049 cells, the figures of runs rel2 to rel7. The
+partition's own checks on this build, run with ``scripts/ci_checks.sh`` in the clone, pass: the
+SLVT share (15.39%), the clock tree (skew 58.8 ps and insertion 375.8 ps at SS), the floorplan
+check, and the scan shift through its four chains (723 pattern bits), and each bad twin
+(``check-vt-share-bad``, ``clock-tree-bad``, ``check-withdrawn-final-bad``, ``check-floorplan-bad``,
+``latency-table-bad``, ``scan-sim-bad``) fails its bad input as it must.

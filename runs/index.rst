@@ -91,6 +91,11 @@ rel5, top route            top     detailed (37)    n/a        n/a           n/a
 rel6, top                  top     global route     -7.5 (38)  -0.13 (GR)    n/a       n/a    0 edges       197e201, chains by arrival
 rel6, top route            top     detailed (39)    n/a        n/a           n/a       802    n/a           ended by the session's stop
 rel7, make publish         part.   sign-off (40)    +1.7       0.00          +12 (FF)  0      0 edges       197e201, new machine
+rel7, top                  top     global route     -32.2(GR)  n/a           -110(GR)  n/a    0 edges       46dab7f, late-header join
+rel7, top route            top     final (41)       -44.2      -1.30         -104      0      n/a           flat timing the same
+rel7e, top ECO pass 1      top     ECO route (42)   -24.9      -0.03         -52       0      n/a           pass 2 not finished (43)
+rel8, make publish         part.   sign-off (44)    +1.7       0.00          +12 (FF)  0      0 edges       2a5d7f2, new machine
+rel8, top                  top     global route     -32.2(GR)  -0.87 (GR)    n/a       n/a    0 edges       as rel7; route not ended (45)
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -143,4 +148,9 @@ route and first ECO pass).
 (38) the flow's estimate at global route on the worst functional endpoint; the flow's worst, -106.2 ps, is a scan hop that the flow times at the core clock with the scan enable free (``top_place.rst``, run rel6).
 (39) the router's count at its 5th iteration; the session's stop ended the run in its 6th, and no result of it was kept.
 (40) the partition's publish and sign-off in a fresh clone on an empty build cache, SIGNOFF PASS; run again from the project's checkout on that build, SIGNOFF PASS with the lock; figures equal to run rel4's (``clean_signoff.rst``).
+(41) the flow's extraction of the routed top before any ECO pass; ``make flat-timing`` on it reads the same setup and hold (``top_place.rst``, run rel7).
+(42) the flow's extraction after the first ECO pass, which routed every net again to no marker at its 22nd iteration.
+(43) the second pass repaired 75 hold pins and its full route had reached 73 markers at its 7th iteration when the session's stop ended it; no result of it was kept, and the machine was replaced before the next session.
+(44) the partition's publish in a fresh clone on an empty build cache, sign-off from the project's checkout on that build, SIGNOFF PASS with the lock; figures equal to run rel7's (``clean_signoff.rst``).
+(45) the top on the ECO scripts of 511b8c1; its detailed route was still running at the session's end (``top_place.rst``, run rel8).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

@@ -14,15 +14,15 @@ the reorder buffer (`fakeregfile_128x64`) and the register port. The memory rele
 The design is **not signed off as a whole**. The partition `upe_carrier` is closed: its whole
 sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c), and clean
 clones of d45e074 (run rel1), ac5c68d (run rel2) and 79a51a1 (run rel3, on an empty build cache)
-rebuilt it and passed again, as did run rel4's rebuild of 8a04b12 on an empty build cache, with the
-same figures. The top's RTL changed at commit f5a79ba (a request issued only once
+rebuilt it and passed again, as did run rel4's rebuild of 8a04b12 on an empty build cache and runs
+rel7 and rel8 on new machines, with the same figures. The top's RTL changed at commit f5a79ba (a request issued only once
 both reset synchronizers of the register port have released, a return to the join when no carrier
 is enabled at a slot boundary, and a join that starts at a slot that every enabled carrier can send
 whole), at 88e1549 (a join floor that a silence of the front end cannot hold), at 7521965 (the
 floor judged against each carrier's own last slot) and at 46dab7f (a late header told from a new
 slot by its number and by a window of 131,072 cycles after the last record taken, with no
 carrier's history kept, so that a silence of any length loses no slot). The top of the current
-RTL is not signed off; run rel7 lays it out (see Status). The
+RTL is not signed off; runs rel7 and rel8 lay it out (see Status). The
 figures below for the top are those of the RTL before these changes. That top `shrimp_upe` was routed and through
 two ECO passes (run q6 with passes q6i and q6j, commit 741b2af's flow on 14 threads,
 `runs/top_place.rst`), and its whole sign-off run says SIGNOFF PASS with 29 groups passed: setup
@@ -101,7 +101,7 @@ at freeze is fixed in `flow/Makefile.inc` (`OUTLINE`) and can join the limits as
 | `make ci` | the test command, in two lanes side by side, the top's bench with its latency steps and the rest (15 minutes for cd9ac9e in a clean clone with an empty HOME, niced beside the partition's ECO passes on 8 threads, 15 of 15 steps passing; 25 minutes for 5c1da9a beside the top's detailed route on 10 threads): model self-tests, vector check, `signoff` design, bench, mutants and coverage on both levels, the partition through global placement, `signoff --early` on both levels, the floorplan, scan, withdrawn-macro and four-state checks, the register port's reset bench, and the latency table of the top's RTL bench |
 | `make platform` | builds the release platform (the kit's ASAP7 platform without `fakeram_256x128`) under `build/platform` |
 | `make synth-upe_carrier`, `place-upe_carrier`, `cts-upe_carrier`, `grt-upe_carrier`, `route-upe_carrier`, `final-upe_carrier` | the partition's flow by stage; the top has the same targets |
-| `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs one such pass on the routed top, and the top's results are published from it |
+| `make eco-upe_carrier` | the ECO on the routed partition (`flow/eco.tcl`, then `flow/eco_swap.tcl`): RAM clock pins that share a register leaf move to a copy of its buffer, input buffers move beside their pins with repeaters to far loads, setup-critical gates take their SLVT twins, delay cells go ahead of pins short of hold, buffers serve loads over the slew limit, and a detailed route of the touched nets keeps every other net's wires; a second SLVT swap then runs on the extraction. The ECO runs three times: the second pass works on the first's extracted result, whose RAM clock copies its hold repair can then see, and the third moves the registers named in `ECO_MOVES` (the reset synchronizer) and reconnects them to the nearest leaf of their tree; the partition's results and views come from the third pass. `make eco-shrimp_upe` runs two such passes on the routed top, each routing every net again; there a pin short of hold takes up to four more delay cells (HB4) while its setup slack stays above 80 ps, and the cells of paths that the Vt swap leaves short take larger drives where their endpoint gains (`flow/eco_size.tcl`). The top's results are published from the second pass |
 | `make handoff` | gathers both levels' published views (database, GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode, scan chains) with the memory set-up script and its platform into `build/handoff`, with a SHA-256 list (`doc/integration.rst`); `HANDOFF_LEVELS=upe_carrier` gathers the partition alone |
 | `make four-state`, `make scan-sim-upe_carrier`, `make flat-timing`, `make check-vt-share`, `make latency-table` | single own checks; each has a `-bad` twin that must fail |
 
@@ -149,7 +149,11 @@ and `runs/` the record of every run that decided something):
   no marker, with -24.9 ps of setup and -52.4 ps of hold on the flow's extraction after it. Flat
   timing of both levels on the routed top before any ECO pass reads -44.2 ps of setup and -104.3
   ps of hold, the flow's own figures. Its second ECO pass was ended by the session's stop before it
-  finished, and its databases were lost with the machine. Runs rel5 and rel6, tops of 7521965, did not
+  finished, and its databases were lost with the machine. Run rel8 rebuilt both levels on a slower
+  machine with the top's deeper hold repair and sizing in its ECO passes (2a5d7f2, 511b8c1): the
+  partition signed off again with the same figures after 4 hours 21 minutes of flow, and the top
+  repeated rel7's global route (-32.2 ps) but its detailed route had not ended when the session
+  did, so the new ECO passes are not yet judged on the top. Runs rel5 and rel6, tops of 7521965, did not
   finish their detailed routes, rel5 on one crowded spot west of K and rel6 when a session's stop
   ended it. The last top laid out and signed off as a whole is pass q6j, made by the flow of
   741b2af on the RTL before f5a79ba (`runs/top_place.rst`, runs rel5 to rel7).
