@@ -152,8 +152,10 @@ and `runs/` the record of every run that decided something):
   finished, and its databases were lost with the machine. Run rel8 rebuilt both levels on a slower
   machine with the top's deeper hold repair and sizing in its ECO passes (2a5d7f2, 511b8c1): the
   partition signed off again with the same figures after 4 hours 21 minutes of flow, and the top
-  repeated rel7's global route (-32.2 ps) but its detailed route had not ended when the session
-  did, so the new ECO passes are not yet judged on the top. Runs rel5 and rel6, tops of 7521965, did not
+  repeated rel7's global and detailed route (no marker, -44.2 ps of setup and -104.3 ps of hold).
+  Before routing, its first ECO pass brought hold to the margin at every pin but one (+8.5 ps) and
+  setup to -24.7 ps, but the session ended while the pass routed, so the new passes are not yet
+  judged on a routed top. Runs rel5 and rel6, tops of 7521965, did not
   finish their detailed routes, rel5 on one crowded spot west of K and rel6 when a session's stop
   ended it. The last top laid out and signed off as a whole is pass q6j, made by the flow of
   741b2af on the RTL before f5a79ba (`runs/top_place.rst`, runs rel5 to rel7).
