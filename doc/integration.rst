@@ -148,7 +148,7 @@ The top's pins, read from its LEF in the routed pass, lie on the die edge. The c
 
 Every partition is placed R0. The pilot buses of carriers 4 to 7 reach the east column through the row channels, with no register at the top. In the routed pass each carrier has 66 pilot pins for the 64-bit beat. The 65-bit beat adds ``pilot_data[65c+64]`` to each group, and carrier c's bits become ``pilot_data[65c+64:65c]``. Their positions *(final run)* follow the same groups.
 
-The eight carriers' front ends must keep their slot markers in step, as the interface specification's Marker beat rules state: no carrier marks a slot after another has marked the slot two later, and none more than 65,536 ``clk`` cycles after another carrier's marker of that slot or a later one. Front ends that run on the base station's common frame timing meet both rules. The top relies on them to drain a late marker's slot after every carrier was disabled.
+The eight carriers' front ends must keep their slot markers in step, as the interface specification's Marker beat rules state: no carrier marks a slot after another has marked the slot two later, and none more than 120,000 ``clk`` cycles after another carrier's marker of that slot or a later one. A front end on the base station's common frame timing meets the first rule, and it meets the second while the pilot symbols queued at a slot's end take at most 120,000 cycles, six full-band symbols (118,066). The top relies on them to drain a late marker's slot after every carrier was disabled.
 
 The partition is 202.752 x 54.576 um. Its pins, read from its LEF of run h, are on M4:
 

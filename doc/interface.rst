@@ -229,10 +229,10 @@ bits         field       meaning
 
 A symbol-end marker ignores bits [15:0] as well. The front end sends a slot marker on every enabled carrier at the end of every slot, also in a slot without pilots. It sends a symbol-end marker on every enabled carrier after the last beat of each pilot symbol.
 
-The carriers' slot markers keep in step, as they do when every carrier's front end runs on the base station's common frame timing. The top relies on these rules to tell a late marker from a new slot after every carrier was disabled (see ``CARRIER_ENABLE`` under Requests that meet):
+The carriers' slot markers keep in step, as they do when every carrier's front end runs on the base station's common frame timing and the pilot symbols that it has queued at a slot's end take at most 120,000 cycles (Shrimp-UPE integration notes, Pins). The top relies on these rules to tell a late marker from a new slot after every carrier was disabled (see ``CARRIER_ENABLE`` under Requests that meet):
 
 - A carrier never sends its slot marker of slot s after any carrier has sent its slot marker of slot s + 2.
-- A carrier sends its slot marker of slot s at most 65,536 ``clk`` cycles after another carrier's slot marker of slot s or of a later slot.
+- A carrier sends its slot marker of slot s at most 120,000 ``clk`` cycles after another carrier's slot marker of slot s or of a later slot.
 - Slot numbers move on with time, also while a carrier sends no marker. A slot marker of slot s + 255 or s + 256 never reaches the top within 131,072 cycles of the top taking its last record of slot s (a result word, or an inactive user's record). At 0.5 ms a slot these numbers come about 127 ms after slot s, so only a result stream held for about that long can break this rule.
 
 Pilot rules

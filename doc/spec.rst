@@ -323,7 +323,7 @@ The head slot is unset after a core reset. The top joins once at least one carri
 
 When the head reaches the end of a slot with every carrier disabled, the top returns to the join, so that the head does not step on through slots that no carrier has offered. The head slot then holds a floor, the slot after the last slot from which a record was taken (granted as a result or settled as inactive).
 
-A carrier whose marker of that slot came later than the other carriers' markers can still offer its header after the return. The marker rules of the interface specification bound such a late header. No carrier marks a slot after another carrier has marked the slot two later, so a late header belongs to the last slot from which a record was taken or to the slot before it. No carrier marks a slot more than 65,536 cycles after another carrier's marker of that slot or of a later one, so a late header arrives within 131,072 cycles of the last record taken, which leaves time for the readout ahead of it. Each header is therefore judged once, when it first shows before the join, or when the top returns to the join while it waits. It is late when it arrives within 131,072 cycles of the last record taken and its slot number equals that of the last slot taken or of the slot before it. Every other header belongs to a new slot. The join takes the floor in place of the slot of every enabled carrier whose header is late, and the late records are drained once the head has passed them. The head slot in which the last carrier was disabled is thereby left out when a record of it was taken, and so is the slot whose readout was under way when the enable was written. The next slot is sent whole.
+A carrier whose marker of that slot came later than the other carriers' markers can still offer its header after the return. The marker rules of the interface specification bound such a late header. No carrier marks a slot after another carrier has marked the slot two later, so a late header belongs to the last slot from which a record was taken or to the slot before it. No carrier marks a slot more than 120,000 cycles after another carrier's marker of that slot or of a later one, and the last record taken comes after such a marker, since a slot's readout starts at its marker. A late header therefore arrives within 131,072 cycles of the last record taken, which leaves 11,072 cycles for its marker to pass the pipeline and for the readout engine to send the header, once the carrier's readout of the slot before has ended. Each header is therefore judged once, when it first shows before the join, or when the top returns to the join while it waits. It is late when it arrives within 131,072 cycles of the last record taken and its slot number equals that of the last slot taken or of the slot before it. Every other header belongs to a new slot. The join takes the floor in place of the slot of every enabled carrier whose header is late, and the late records are drained once the head has passed them. The head slot in which the last carrier was disabled is thereby left out when a record of it was taken, and so is the slot whose readout was under way when the enable was written. The next slot is sent whole.
 
 Nothing else from before the return affects the join. No carrier's earlier slots are kept, and the floor plays no part once its window has passed, so after a silence of any length the join starts at the first slot that every enabled carrier can send whole. A new slot carries one of the two late numbers only when the slot numbers have moved on by 255 or 256 since the last record was taken. At 0.5 ms a slot that takes about 127 ms, far longer than the window, unless the result stream held the last record back for about as long.
 
@@ -358,7 +358,7 @@ A grant therefore rests on the state of its link two cycles earlier and on a hea
 
 The reorder buffer keeps the claimed, settled and filled flags of the head's entry in registers. In every cycle they are loaded with the flags of the entry that is the head in the next cycle (the same entry, or the next one when the head advances), together with the marks made in the current cycle, so the decision to advance starts from registers. The entry that the head leaves is cleared in the next cycle, which keeps the advance off the 384 flags. No mark reaches that entry sooner, because its next position is 128 positions later and the arbiter's window test sees the head at least one cycle late. The join scan takes one carrier's slot, or the floor, a cycle, adjusts it in the next cycle and compares it in the one after, and takes ten cycles.
 
-A link gives at most one record every four cycles: the cycle of the decision, the transfer, and two cycles until its next header has been seen. The head passes one position a cycle, a disabled carrier's positions included, so inactive headers pass at one a cycle only while all eight carriers are enabled. An empty slot's readout takes about 2,000 cycles at any mask. The least slot-marker spacing without an overrun is 2,027 cycles for 2,048 headers with eight carriers enabled, 1,909 for 1,024 headers with four, 1,909 with two and 1,875 with one. An active record holds the arbiter for its five beats and one cycle more.
+A link gives at most one record every four cycles: the cycle of the decision, the transfer, and two cycles until its next header has been seen. The head passes one position a cycle, a disabled carrier's positions included, so inactive headers pass at one a cycle only while all eight carriers are enabled. An empty slot's readout takes about 2,000 cycles at any mask. The least slot-marker spacing without an overrun is 2,027 cycles for 2,048 headers with eight carriers enabled, 1,909 for 1,024 headers with four, 1,909 with two and 1,903 with one (carrier 4 or 5). An active record holds the arbiter for its five beats and one cycle more.
 
 Finalizer
 ~~~~~~~~~
