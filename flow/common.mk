@@ -93,6 +93,11 @@ export ECO_SLVT_SHARE ?= 0.27
 # larger drives where the swap leaves a path short (flow/eco_size.tcl)
 export ECO_SETUP_SIZING ?= 0
 export ECO_SIZING_ROUNDS ?= 2
+# a later clock at capture registers that sizing leaves short (flow/eco_skew.tcl)
+export ECO_USEFUL_SKEW ?= 0
+export ECO_SKEW_CELL ?= BUFx2_ASAP7_75t_L
+export ECO_SKEW_RESERVE ?= 30
+export ECO_SKEW_STEPS ?= 4
 # The partition's ECO routes end in 7 iterations. The top's of run q3 stood at
 # 46 violations from iteration 28 to 44, at up to 15 minutes an iteration, so
 # the ECO's router stops at iteration 40 and what it leaves stands in sign-off.

@@ -378,6 +378,11 @@ proc note_net { pin } {
   }
 }
 
+# what sizing leaves goes to a later clock at the capture register (flow/eco_skew.tcl)
+if { [env_var_equals ECO_USEFUL_SKEW 1] } {
+  source [file join [file dirname [info script]] eco_skew.tcl]
+}
+
 # hold: a delay cell ahead of each pin short of the margin, more while it is short
 # RAM input pins take an extra margin: their clocks may come from the copies
 # above, whose wires have no parasitics until the extraction at the end
