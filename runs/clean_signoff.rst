@@ -201,3 +201,21 @@ SLVT share (15.39%), the clock tree (skew 58.8 ps and insertion 375.8 ps at SS),
 check, and the scan shift through its four chains (723 pattern bits), and each bad twin
 (``check-vt-share-bad``, ``clock-tree-bad``, ``check-withdrawn-final-bad``, ``check-floorplan-bad``,
 ``latency-table-bad``, ``scan-sim-bad``) fails its bad input as it must.
+
+Run rel9: the partition on a third new machine
+----------------------------------------------
+
+Run ``rel9`` started again from an empty build cache on a replaced machine. ``make
+publish-upe_carrier`` ran in a fresh clone of 096c5eb on its pinned 8 threads, from 06:39 to 10:38
+(synthesis to global route 18 minutes, detailed route 74 minutes, three ECO passes and views the
+rest), and ``make signoff-upe_carrier`` followed from the project's checkout at c0267d0 on the
+published results (4 threads, 40 minutes, beside the top's placement and global route).
+
+The sign-off says SIGNOFF PASS with 30 groups passed, the lock among them, with setup +1.7 ps at
+SS, hold +12.2 ps at FF, power 30.947 mW and 29,049 cells, the figures of runs rel2 to rel8. The
+partition's own checks on this build, run with ``scripts/ci_checks.sh`` in the clone, pass: the
+SLVT share (15.39%), the clock tree (skew 58.8 ps and insertion 317.0 to 375.8 ps at SS, 51.4 ps
+and 174.8 to 226.2 ps at FF), the floorplan check and the scan shift through its four chains (723
+pattern bits), and ``check-vt-share-bad``, ``clock-tree-bad``, ``check-floorplan-bad`` and
+``scan-sim-bad`` fail their bad inputs as they must. ``check-withdrawn-final`` and
+``latency-table`` read both levels and were not run.

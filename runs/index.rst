@@ -97,6 +97,8 @@ rel7e, top ECO pass 1      top     ECO route (42)   -24.9      -0.03         -52
 rel8, make publish         part.   sign-off (44)    +1.7       0.00          +12 (FF)  0      0 edges       2a5d7f2, new machine
 rel8, top                  top     global route     -32.2(GR)  -0.87 (GR)    n/a       n/a    0 edges       as rel7
 rel8, top route            top     final (45)       -44.2      -1.16         -104      0      n/a           first ECO pass not ended
+rel9, make publish         part.   sign-off (46)    +1.7       0.00          +12 (FF)  0      0 edges       096c5eb, new machine
+rel9, top                  top     global route     -32.2(GR)  -0.87 (GR)    n/a       n/a    0 edges       as rel7, route not ended (47)
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -154,4 +156,6 @@ route and first ECO pass).
 (43) the second pass repaired 75 hold pins and its full route had reached 73 markers at its 7th iteration when the session's stop ended it; no result of it was kept, and the machine was replaced before the next session.
 (44) the partition's publish in a fresh clone on an empty build cache, sign-off from the project's checkout on that build, SIGNOFF PASS with the lock; figures equal to run rel7's (``clean_signoff.rst``).
 (45) the flow's extraction of the routed top before any ECO pass; its first ECO pass, on the scripts of 511b8c1, was still routing at the session's end (``top_place.rst``, run rel8).
+(46) the partition's publish in a fresh clone on an empty build cache, sign-off from the project's checkout on that build, SIGNOFF PASS with the lock; figures equal to run rel8's (``clean_signoff.rst``).
+(47) the detailed route was still running at the session's stop; the ECO passes with the useful skew of c0267d0 were not run (``top_place.rst``, run rel9).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

@@ -15,14 +15,14 @@ The design is **not signed off as a whole**. The partition `upe_carrier` is clos
 sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c), and clean
 clones of d45e074 (run rel1), ac5c68d (run rel2) and 79a51a1 (run rel3, on an empty build cache)
 rebuilt it and passed again, as did run rel4's rebuild of 8a04b12 on an empty build cache and runs
-rel7 and rel8 on new machines, with the same figures. The top's RTL changed at commit f5a79ba (a request issued only once
+rel7, rel8 and rel9 on new machines, with the same figures. The top's RTL changed at commit f5a79ba (a request issued only once
 both reset synchronizers of the register port have released, a return to the join when no carrier
 is enabled at a slot boundary, and a join that starts at a slot that every enabled carrier can send
 whole), at 88e1549 (a join floor that a silence of the front end cannot hold), at 7521965 (the
 floor judged against each carrier's own last slot) and at 46dab7f (a late header told from a new
 slot by its number and by a window of 131,072 cycles after the last record taken, with no
 carrier's history kept, so that a silence of any length loses no slot). The top of the current
-RTL is not signed off; runs rel7 and rel8 lay it out (see Status). The
+RTL is not signed off; runs rel7 to rel9 lay it out (see Status). The
 figures below for the top are those of the RTL before these changes. That top `shrimp_upe` was routed and through
 two ECO passes (run q6 with passes q6i and q6j, commit 741b2af's flow on 14 threads,
 `runs/top_place.rst`), and its whole sign-off run says SIGNOFF PASS with 29 groups passed: setup
@@ -154,8 +154,11 @@ and `runs/` the record of every run that decided something):
   partition signed off again with the same figures after 4 hours 21 minutes of flow, and the top
   repeated rel7's global and detailed route (no marker, -44.2 ps of setup and -104.3 ps of hold).
   Before routing, its first ECO pass brought hold to the margin at every pin but one (+8.5 ps) and
-  setup to -24.7 ps, but the session ended while the pass routed, so the new passes are not yet
-  judged on a routed top. Runs rel5 and rel6, tops of 7521965, did not
+  setup to -24.7 ps, but the session ended while the pass routed. Run rel9 rebuilt both levels
+  on a third machine (the partition again SIGNOFF PASS with the same figures, the top the same up
+  to global route) and adds useful skew to the top's ECO passes (c0267d0, tried only in probes);
+  its detailed route was ended by the session's stop, so the new passes are not yet judged on a
+  routed top. Runs rel5 and rel6, tops of 7521965, did not
   finish their detailed routes, rel5 on one crowded spot west of K and rel6 when a session's stop
   ended it. The last top laid out and signed off as a whole is pass q6j, made by the flow of
   741b2af on the RTL before f5a79ba (`runs/top_place.rst`, runs rel5 to rel7).
