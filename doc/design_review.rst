@@ -61,7 +61,7 @@ The architecture was reviewed before design work by working concrete cases throu
      - ``rst_n`` falls just after an edge with ``pilot_valid`` and ``pilot_ready`` high. The next edge completes a transfer into a register that is resetting, a registered reset input loses a second beat, ``reg_ack`` stays high for up to 5 ns, and gated registers get no edge during reset.
      - medium
      - Ready, valid and acknowledge outputs are gated by the asynchronously asserted synchronizer output. Each partition has its own synchronizer, and clock-gate enables are forced on during reset.
-     - reset_core, reset_reg, reset_both, at the minimum lengths with a handshake in flight
+     - reset_core, reset_reg and reset_both, at the minimum lengths with a handshake in flight, and reset_core also with pilot beats in the partitions' pipelines, during a checked pass and with a marker waiting at every pilot port
    * - B1
      - As R1, with one-beat users c and d: d's read displaces c's write, which lands 10 edges after acceptance.
      - high

@@ -17,6 +17,11 @@ module upe_tb;
   localparam int HOG_USER = 250;
   localparam int RACE_TRIALS = 8;
 
+  // A user's first beat is followed by a bubble, so a run of six beats ends
+  // with four taken on consecutive edges.
+  localparam int FLIGHT_BEATS = 6;
+  localparam int FLIGHT_USER = 90;
+
   // The disable race starts four offsets before the first one at which the
   // RTL skips the head's position (14), so that the sweep still crosses it if
   // the latency moves by a few cycles either way.
@@ -70,6 +75,8 @@ module upe_tb;
   localparam int MASK_SILENCE = 10;
   localparam int MASK_LATE = 11;
   localparam int MASK_RESUME = 12;
+  localparam int FLIGHT = 13;
+  localparam int MARKER_FLIGHT = 14;
 
   // pilot beat
   localparam int BEAT_BITS = 65;
@@ -518,6 +525,8 @@ module upe_tb;
   bit reg_started = 1'b0;
   bit core_alive_expected = 1'b0;
   int edges_in_reset = 0;
+  bit writes_barred [CARRIERS] = '{default: 0};
+  bit marker_taken [CARRIERS] = '{default: 0};
   bit abort_streams = 1'b0;
   longint deadline = 64'd200000;
   logic [31:0] shadow [int];
@@ -532,6 +541,8 @@ module upe_tb;
       previous_user[c] = -1;
       pending_at[c].delete();
       pending_first[c] = accepted_lines[c];
+      pair_base[c] = -1;
+      marker_taken[c] = 1'b0;
     end
   end
 
@@ -540,6 +551,21 @@ module upe_tb;
 
   always @(posedge clk)
     edges_in_reset <= rst_n ? 0 : edges_in_reset + 1;
+
+  // The beats in flight are lost in a core reset, so from its third edge no
+  // accumulator write may land until the partition keeps a beat again. The
+  // port is watched here because several steps offer beats of their own.
+  always @(posedge clk)
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!rst_n && edges_in_reset >= 2)
+        writes_barred[c] = 1'b1;
+      if (beat_valid[c] && pilot_ready[c] === 1'b1) begin
+        if (slot_marker(beat_data[c]))
+          marker_taken[c] = 1'b1;
+        else if (!beat_data[c][MARKER] && marker_taken[c])
+          writes_barred[c] = 1'b0;
+      end
+    end
 
   // watchdog
   always @(posedge clk)
@@ -724,6 +750,11 @@ module upe_tb;
     int line;
     if (!rst_n && edges_in_reset > 2)
       fail($sformatf("carrier %0d: accumulator write %0d edges into a core reset", c, edges_in_reset));
+    if (writes_barred[c]) begin
+      fail($sformatf("carrier %0d: accumulator write to user %0d (%h) after a core reset, before a beat was kept",
+                     c, user, data));
+      return;
+    end
     if (!watching[c])
       return;
 
@@ -1446,6 +1477,17 @@ module upe_tb;
              length + 3, ended[ACKED], ended[ERROR_ACK], ended[LOST]);
   endtask
 
+  // the slot of carrier 0's third marker, where the top joins when every
+  // partition has lost the slot after the first marker
+  function automatic logic [15:0] third_marker_slot();
+    int third;
+    third = marker_at_or_after(0, marker_at_or_after(0, marker_at_or_after(0, 0) + 1) + 1);
+    if (third < items[0].size())
+      return items[0][third].data[15:0];
+    fail($sformatf("case %s has fewer than three markers", case_name));
+    return '0;
+  endfunction
+
   // A core reset between the markers of two groups of carriers: carriers 4
   // to 7 have passed their first marker and carriers 0 to 3 have not. Both
   // groups discard up to their next marker, so the upper group resumes one
@@ -1454,7 +1496,6 @@ module upe_tb;
   // gain fields are not compared.
   task automatic join_lead_in(output int start [CARRIERS], output logic [15:0] join_slot);
     int first [CARRIERS];
-    int third;
 
     arm(1'b0, 1'b0, '0);
     for (int c = 0; c < CARRIERS; c++) begin
@@ -1466,14 +1507,113 @@ module upe_tb;
       @(posedge clk);
     #(0.3 * period);
     apply_reset(CORE);
-
-    third = marker_at_or_after(0, marker_at_or_after(0, start[0] + 1) + 1);
-    join_slot = '0;
-    if (third >= items[0].size())
-      fail($sformatf("case %s has fewer than three markers", case_name));
-    else
-      join_slot = items[0][third].data[15:0];
+    join_slot = third_marker_slot();
     $display("bench: core reset between the first markers of carriers 0-3 and 4-7, joining at slot 0x%h", join_slot);
+  endtask
+
+  // A core reset at its minimum length in the cycle after carrier 0 has taken
+  // beats on four edges in a row, so that the first of them is between its E3
+  // and E4 edges when rst_n falls. The streams go on through the reset, every
+  // partition discards the rest of the case's first slot, and the top joins at
+  // the next one.
+  task automatic flight_reset();
+    int streak;
+    streak = 0;
+    while (streak < 4) begin
+      @(posedge clk);
+      streak = beat_valid[0] && pilot_ready[0] === 1'b1 && !discarding[0] ? streak + 1 : 0;
+    end
+    #(0.3 * period);
+    apply_reset(CORE);
+    $display("bench: core reset with beats in flight at cycle %0d, joining at slot 0x%h", cycle, third_marker_slot());
+
+    // the reset restores the shared registers, so software writes them again
+    foreach (regs_address[index])
+      if (regs_address[index] < CONTEXT)
+        write_register(regs_address[index], regs_data[index]);
+  endtask
+
+  // Every carrier takes a run of beats of one user and then offers a marker,
+  // a symbol-end marker on carriers 0 to 3 and a slot marker on carriers 4 to
+  // 7. A core reset of the minimum length falls in the cycle after the last
+  // beat of the run, so the run is still in the pipelines and the marker is on
+  // the port through the whole reset. The partitions discard the markers, so
+  // no symbol may be counted, no slot closed and no word sent.
+  task automatic marker_flight_reset();
+    logic [BEAT_BITS-1:0] marker [CARRIERS];
+    int taken [CARRIERS];
+    logic [3:0] recent [CARRIERS];
+    bit [CARRIERS-1:0] discarded;
+    bit running;
+    logic [31:0] value;
+    int outcome;
+
+    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+    while (pilot_ready !== '1)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+
+    // runs in step on every carrier
+    for (int c = 0; c < CARRIERS; c++) begin
+      marker[c] = slot_end(16'h6a00 + 16'(c));
+      marker[c][MARKER_KIND] = c < CARRIERS / 2;
+      taken[c] = 0;
+      recent[c] = '0;
+      beat_data[c] = srs_beat(FLIGHT_USER);
+      beat_valid[c] = 1'b1;
+    end
+    do begin
+      @(posedge clk);
+      running = 1'b0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        recent[c] = {recent[c][2:0], pilot_ready[c] === 1'b1};
+        taken[c] += int'(recent[c][0]);
+        running |= taken[c] < FLIGHT_BEATS;
+      end
+      #(DRIVE_DELAY);
+      for (int c = 0; c < CARRIERS; c++)
+        if (taken[c] == FLIGHT_BEATS)
+          beat_data[c] = marker[c];
+    end while (running);
+    for (int c = 0; c < CARRIERS; c++)
+      if (taken[c] != FLIGHT_BEATS || recent[c] != 4'b1111)
+        fail($sformatf("carrier %0d: %0d beats taken before the marker reset, on the last four edges %b",
+                       c, taken[c], recent[c]));
+
+    // reset with the markers on the ports
+    #(0.3 * period - DRIVE_DELAY);
+    captured_results.delete();
+    captured_gains.delete();
+    capture_outputs = 1'b1;
+    apply_reset(CORE);
+    $display("bench: core reset with markers on the pilot ports at cycle %0d", cycle);
+
+    discarded = '0;
+    while (discarded != '1) begin
+      @(posedge clk);
+      for (int c = 0; c < CARRIERS; c++)
+        if (beat_valid[c] && pilot_ready[c] === 1'b1)
+          discarded[c] = 1'b1;
+      #(DRIVE_DELAY);
+      for (int c = 0; c < CARRIERS; c++)
+        if (discarded[c])
+          beat_valid[c] = 1'b0;
+    end
+    repeat (LATENCY_LIMIT)
+      @(posedge clk);
+
+    // registers as the reset left them
+    register_access(ALIVE, 1'b0, '0, '0, value, outcome);
+    for (int c = 0; c < CARRIERS; c++) begin
+      expect_register(CARRIER_SYMBOLS + 16'(c), 0, "CARRIER_SYMBOLS after the marker reset");
+      expect_register(CARRIER_LAST_SLOT + 16'(c), 0, "CARRIER_LAST_SLOT after the marker reset");
+      expect_register(CARRIER_STATUS + 16'(c), 0, "CARRIER_STATUS after the marker reset");
+    end
+    expect_register(RESULT_COUNT, 0, "RESULT_COUNT after the marker reset");
+    capture_outputs = 1'b0;
+    if (captured_results.size() > 0 || captured_gains.size() > 0)
+      fail($sformatf("%0d result and %0d gain words after the marker reset", captured_results.size(),
+                     captured_gains.size()));
   endtask
 
   // Register reads while result_ready is held low and every readout is stalled.
@@ -2729,8 +2869,8 @@ module upe_tb;
         names = '{test};
       end
       "reset_core": begin
-        steps = '{CUT, SWEEP, CUT, PASS};
-        resets = '{CORE, CORE, CORE, 0};
+        steps = '{CUT, SWEEP, CUT, PASS, RESET, FLIGHT, MARKER_FLIGHT};
+        resets = '{CORE, CORE, CORE, 0, 0, 0, 0};
       end
       "reset_reg": begin
         interleaved_resets = 1'b1;
@@ -2756,7 +2896,7 @@ module upe_tb;
     power_up();
     allow_cycles(200000);
     foreach (steps[index])
-      if (steps[index] inside {PASS, CUT, JOIN} && !(preloaded.exists(names.size() > index ? names[index] : "resets"))) begin
+      if (steps[index] inside {PASS, CUT, JOIN, FLIGHT} && !(preloaded.exists(names.size() > index ? names[index] : "resets"))) begin
         logic [31:0] value;
         int outcome;
         name = names.size() > index ? names[index] : "resets";
@@ -2789,6 +2929,11 @@ module upe_tb;
         allow_cycles(100000);
         foreach (backlog_carriers[k])
           link_backlog(backlog_carriers[k]);
+        continue;
+      end
+      if (steps[index] == MARKER_FLIGHT) begin
+        allow_cycles(20000);
+        marker_flight_reset();
         continue;
       end
       if (steps[index] == RACE) begin
@@ -2836,6 +2981,8 @@ module upe_tb;
       join_slot = '0;
       if (steps[index] == JOIN)
         join_lead_in(start, join_slot);
+      if (steps[index] == FLIGHT)
+        join_slot = third_marker_slot();
 
       // A checked pass begins with the core alive and REG_STATUS clear,
       // as the expected final reads assume.
@@ -2845,7 +2992,7 @@ module upe_tb;
         register_access(ALIVE, 1'b0, '0, '0, value, outcome);
         write_register(REG_STATUS, STATUS_INTERRUPTED | STATUS_REJECTED);
       end
-      arm(steps[index] != CUT, steps[index] == JOIN, join_slot);
+      arm(steps[index] != CUT, steps[index] inside {JOIN, FLIGHT}, join_slot);
       pass_running = 1'b1;
       fork
         begin
@@ -2854,6 +3001,8 @@ module upe_tb;
         end
         if (steps[index] == CUT)
           cut_reset(resets[index]);
+        if (steps[index] == FLIGHT)
+          flight_reset();
         if (stalled)
           stalled_reads();
         if (interleaved_resets)
@@ -2863,7 +3012,7 @@ module upe_tb;
         abort_streams = 1'b0;
         first_access(-1);
       end else begin
-        close_pass(name, steps[index] == JOIN);
+        close_pass(name, steps[index] inside {JOIN, FLIGHT});
       end
     end
 
