@@ -397,17 +397,31 @@ proc scan_reorder { } {
     } else {
       set tail [$block findBTerm "scan_out\[$chain\]"]
     }
+    # Repair can hang the chain's end on a buffer of the last flip-flop's
+    # functional fanout. The tail steps back only through repeaters that drive
+    # the chain's end alone, since moving a shared one would hand its
+    # functional loads to another flip-flop.
     set net [$tail getNet]
+    set dedicated 1
     for { set step 0 } { $step < 64 && $net ne "NULL" && $net ne $tail_net } { incr step } {
       set driver [$net getFirstOutput]
       if { $driver eq "NULL" || ![scan_is_repeater [[[$driver getInst] getMaster] getName]] } {
         break
       }
-      set tail [[$driver getInst] findITerm A]
-      set net [$tail getNet]
+      set sinks [expr { [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
+      set input [[$driver getInst] findITerm A]
+      if { $dedicated && $sinks == 1 } {
+        set tail $input
+      } else {
+        set dedicated 0
+      }
+      set net [$input getNet]
     }
     if { $net ne $tail_net } {
       error "scan: chain $chain's end is not reached from its last flip-flop through repeaters"
+    }
+    if { !$dedicated } {
+      puts "scan: chain $chain's end leaves a shared repeater of its last flip-flop's net"
     }
     $tail disconnect
 
