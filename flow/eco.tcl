@@ -168,6 +168,7 @@ foreach inst [$block getInsts] {
 if { [env_var_equals ECO_REHANG_BRANCH_REGISTERS 1] } {
   set rehang_reach $::env(ECO_REHANG_REACH)
   set rehung 0
+  set isolated 0
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
       continue
@@ -195,8 +196,23 @@ if { [env_var_equals ECO_REHANG_BRANCH_REGISTERS 1] } {
       set leaf [nearest_inst $leaves $x $y]
       lassign [$leaf getLocation] leaf_x leaf_y
       set distance [ord::dbu_to_microns [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]]
+      # too far from a leaf, the register takes a buffer of the leaf's kind
+      # beside it, which keeps the branch wire's slew off its clock pin
       if { $distance > $rehang_reach } {
-        puts "eco: [[$sink getInst] getName] stays on [$net getName], the nearest leaf [$leaf getName] is $distance um away"
+        set register [$sink getInst]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] eco_clock_isolation_$isolated]
+        set buffer_net [odb::dbNet_create $block eco_clock_isolation_net_$isolated]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+        $sink disconnect
+        $sink connect $buffer_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set touched [$net getName] 1
+        dict set touched [$buffer_net getName] 1
+        puts "eco: [$register getName] stays on [$net getName] behind [$buffer getName], the nearest leaf [$leaf getName] is $distance um away"
+        incr isolated
         continue
       }
       set leaf_net [[$leaf findITerm Y] getNet]
@@ -208,7 +224,7 @@ if { [env_var_equals ECO_REHANG_BRANCH_REGISTERS 1] } {
       incr rehung
     }
   }
-  puts "eco: $rehung registers moved from branch nets of the tree to leaf buffers"
+  puts "eco: $rehung registers moved from branch nets of the tree to leaf buffers, $isolated behind buffers of their own"
 }
 
 # Input buffers that placement left far from their pins make the port's
@@ -370,6 +386,18 @@ proc pin_location { pin } {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# the mean place of some pins, in um
+proc pins_centre { pins } {
+  set xs 0
+  set ys 0
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    set xs [expr { $xs + $x }]
+    set ys [expr { $ys + $y }]
+  }
+  return [list [expr { $xs / [llength $pins] }] [expr { $ys / [llength $pins] }]]
+}
+
 proc note_net { pin } {
   global touched
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -476,15 +504,19 @@ dict for {net pins} $loads {
     set pins [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
     set location [pin_location $driver]
     set where "beside its driver"
-  } else {
-    set xs 0
-    set ys 0
-    foreach pin $pins {
-      lassign [pin_location $pin] x y
-      set xs [expr { $xs + $x }]
-      set ys [expr { $ys + $y }]
+
+    # a buffer beside the driver still drives the whole wire, so a long one
+    # is split halfway to the loads instead
+    if { [info exists ::env(ECO_SLEW_SPLIT_REACH)] && [llength $pins] > 0 } {
+      lassign $location driver_x driver_y
+      lassign [pins_centre $pins] centre_x centre_y
+      if { abs($centre_x - $driver_x) + abs($centre_y - $driver_y) > $::env(ECO_SLEW_SPLIT_REACH) } {
+        set location [list [expr { ($driver_x + $centre_x) / 2 }] [expr { ($driver_y + $centre_y) / 2 }]]
+        set where "halfway to its loads"
+      }
     }
-    set location [list [expr { $xs / [llength $pins] }] [expr { $ys / [llength $pins] }]]
+  } else {
+    set location [pins_centre $pins]
     set where "among them"
   }
   if { [llength $pins] == 0 } {

@@ -75,11 +75,15 @@ export ECO_HOLD_DEEP_CELL = HB4xp67_ASAP7_75t_L
 export ECO_HOLD_SETUP_FLOOR = 80
 export ECO_SETUP_SIZING = 1
 # What sizing leaves short takes a later clock at its capture register
-# (flow/eco_skew.tcl), where the register's own paths keep 30 ps. Run rel8's
+# (flow/eco_skew.tcl), where the register's own paths keep 30 ps and it lies
+# on no port path. Run rel8's
 # first pass left head_claimed at -24.7 ps after sizing; head_index to
 # head_claimed takes 700 ps in the synthesized top and the worst path from it
 # 522 ps.
 export ECO_USEFUL_SKEW = 1
+# a net over the slew limit whose loads lie more than 60 um from its driver
+# takes its repair buffer halfway to them (flow/eco.tcl)
+export ECO_SLEW_SPLIT_REACH = 60
 
 # the partitions' M6 supply shapes and a guard along K's edges become routing
 # obstructions, before the global router's own settings (flow/hooks/fastroute.tcl)
