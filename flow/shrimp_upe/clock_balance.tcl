@@ -69,5 +69,10 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_latency_order.tcl]
 estimate_parasitics -placement
+
+# the chains' new hops come after placement's repair, and no later stage
+# buffers them, so they get its wire-length limit here
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 20 -verbose
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal -verbose
 source [file join [file dirname [info script]] .. hooks post_cts.tcl]
