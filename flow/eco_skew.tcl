@@ -31,6 +31,27 @@ proc worst_setup { pins } {
   return $worst
 }
 
+# Registers on port paths keep their clocks, because port budgets count from
+# the mean arrival there and sign-off holds them within 5% of the period of it.
+# A chain's first and last flip-flops are among them.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { [get_full_name $port] ne "scan_en" } {
+    lappend data_inputs $port
+  }
+}
+
+proc on_port_path { inst } {
+  global data_inputs
+  set clock_pins [get_pins -of_objects $inst -filter "is_clock == 1"]
+  if { [llength [find_timing_paths -from $clock_pins -to [all_outputs] -path_delay max -group_path_count 1]] } {
+    return 1
+  }
+  set data_pins [register_pins $inst input]
+  return [expr { [llength [find_timing_paths -from $data_inputs -to $data_pins -path_delay max \
+                              -group_path_count 1]] > 0 }]
+}
+
 # the capture registers, read by name before the first edit
 set registers {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
@@ -49,6 +70,18 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     lappend registers $name
   }
 }
+
+# each search of on_port_path ends the paths above, so it runs on the names
+set port_registers {}
+set kept {}
+foreach name $registers {
+  if { [on_port_path [get_cells $name]] } {
+    lappend port_registers $name
+  } else {
+    lappend kept $name
+  }
+}
+set registers $kept
 
 set skewed 0
 foreach name $registers {
@@ -84,5 +117,5 @@ foreach name $registers {
             $name $skew_cell $in_before $in_after $out_before $out_after]
   }
 }
-puts "eco: $skewed clock buffers for useful skew ([llength $registers] registers short of the margin)"
+puts "eco: $skewed clock buffers for useful skew ([llength $registers] registers short of the margin, [llength $port_registers] on port paths left out)"
 report_worst_slack -max -digits 1
