@@ -22,7 +22,7 @@ whole), at 88e1549 (a join floor that a silence of the front end cannot hold), a
 floor judged against each carrier's own last slot) and at 46dab7f (a late header told from a new
 slot by its number and by a window of 131,072 cycles after the last record taken, with no
 carrier's history kept, so that a silence of any length loses no slot). The top of the current
-RTL is not signed off; runs rel7 to rel9 lay it out (see Status). The
+RTL is not signed off; runs rel7 to rel9 lay it out, and a whole sign-off of 128ff22 failed on its top (see Status). The
 figures below for the top are those of the RTL before these changes. That top `shrimp_upe` was routed and through
 two ECO passes (run q6 with passes q6i and q6j, commit 741b2af's flow on 14 threads,
 `runs/top_place.rst`), and its whole sign-off run says SIGNOFF PASS with 29 groups passed: setup
@@ -72,7 +72,7 @@ derated by 10%, so it is an estimate.
 | RTL against netlist | equivalent | partition: rtl and equiv pass. Top: rtl, equiv, crossings, structure and gatesim pass on the routed top after its ECO passes | h; q6j |
 | withdrawn macro | no `fakeram_256x128` in netlists, LEF set or GDS | none in both levels' final netlists and GDS, the partition's LEF and the platform's LEF set (`make check-withdrawn-final`) | h; q6j |
 | scan chains | 36 chains, none across a clock domain | the shift simulation passes through the partition's four chains (`make scan-sim-upe_carrier`); the top's run through all 36 chains passes on the routed top after its ECO pass (`make scan-sim-shrimp_upe`, 2,038 pattern bits, 29 minutes in Icarus); the floorplan check finds the top's four chains balanced and every scan flop chained | h; q6j; q3 |
-| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20; the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value. Top 27 of 30 and 19 of 20 on cd9ac9e (the RTL of 46dab7f) with the enable run's resume step, CI in a clean clone, the same four survivors, and on 9db5225 with the enable run's late-marker step, and on 88e1549 with its silence step (the same four survivors), and on the mended RTL with the bench's enable run (commit f5a79ba, CI in a clean clone), the same on b4f9492 with the bench's link backlog and disable race, 27 of 30 and 15 of 20 before them; the four survivors are argued in `doc/design_review.rst` | h, partition sign-off; rel2; cd9ac9e; 9db5225; 88e1549; f5a79ba; b4f9492 |
+| mutants | 26 of 30 and 14 of 20 caught | partition 28 of 30 and 19 of 20, again on 1de0220 with the reset_core run's in-flight resets (CI in a clean clone of 481fcc1); the survivors hold `u_corr.u_stage2_gate`'s enable at 1 (two mutants) and change `u_accum.fetch3_valid_q`'s reset value. Top 27 of 30 and 19 of 20 on 1de0220 with the reset_core run's in-flight resets (CI in a clean clone of 481fcc1) and on cd9ac9e (the RTL of 46dab7f) with the enable run's resume step, CI in a clean clone, the same four survivors, and on 9db5225 with the enable run's late-marker step, and on 88e1549 with its silence step (the same four survivors), and on the mended RTL with the bench's enable run (commit f5a79ba, CI in a clean clone), the same on b4f9492 with the bench's link backlog and disable race, 27 of 30 and 15 of 20 before them; the four survivors are argued in `doc/design_review.rst` | h, partition sign-off; rel2; 1de0220; cd9ac9e; 9db5225; 88e1549; f5a79ba; b4f9492 |
 | coverage | 90% of lines and branches | partition 100% of lines and 97.8% of branches; top 99.8% of lines and 98.7% of branches | h, partition sign-off; cd9ac9e, CI |
 
 ## RTL freeze
@@ -162,6 +162,16 @@ and `runs/` the record of every run that decided something):
   finish their detailed routes, rel5 on one crowded spot west of K and rel6 when a session's stop
   ended it. The last top laid out and signed off as a whole is pass q6j, made by the flow of
   741b2af on the RTL before f5a79ba (`runs/top_place.rst`, runs rel5 to rel7).
+- A whole `make signoff` of 128ff22 on two other machines laid out the top of the current RTL
+  through both ECO passes, and its sign-off failed on equiv (170 registers' next states) and every
+  gate-level run, because the chains' restitching handed a repeater's functional loads to another
+  flip-flop (mended in a2d58d1); on 13 scan inputs with up to 0.773 ns of slew, from hops that no
+  repair saw (d84441e, 163ce41); on port skew of 97.2 ps, from useful skew at port registers
+  (481fcc1); on 131.9 ps of clock slew at one register (163ce41, not reproduced); and on the
+  record's wire length (`signoff/pending`). Diagnostic tops built to the tree show the first two
+  mended there: equiv fails on 26 registers without the fix and passes with it, and no scan input
+  is over 320 ps against 22 (`runs/top_place.rst`, run rel10). The routed top of these commits has
+  not been built or signed off.
 - The top of 88e1549 (with the reset branch of the gate enables of 4846f65) was laid out by run
   rel4, whose route ended with no marker. Before any ECO pass it missed setup by 45.1 ps at SS and
   hold by 14.8 ps on the flow's extraction, and flat timing read the same figures, on a
