@@ -219,3 +219,21 @@ and 174.8 to 226.2 ps at FF), the floorplan check and the scan shift through its
 pattern bits), and ``check-vt-share-bad``, ``clock-tree-bad``, ``check-floorplan-bad`` and
 ``scan-sim-bad`` fail their bad inputs as they must. ``check-withdrawn-final`` and
 ``latency-table`` read both levels and were not run.
+
+Run rel10: the partition on a fourth new machine
+------------------------------------------------
+
+Run ``rel10`` started again from an empty build cache on a replaced machine. ``make
+publish-upe_carrier`` ran in a fresh clone on its pinned 8 threads from 06:59 to 11:10, beside the
+diagnostic tops of run rel10 (``top_place.rst``). The clone was at 128ff22 up to the start of its
+first ECO pass and was then moved to 163ce41 and 481fcc1, so the first pass ran the ECO script of
+128ff22 and the second and third passes that of 163ce41, whose changes for the partition are a
+procedure for the centre of a set of pins and nothing else. ``make signoff-upe_carrier`` followed
+from the project's checkout at a4b0159 on the published results (8 threads, 20 minutes).
+
+The sign-off says SIGNOFF PASS with 30 groups passed, the lock among them, with setup +1.7 ps at
+SS, hold +12.2 ps at FF, power 30.947 mW and a wire length of 186,858 um, the figures of runs rel2
+to rel9, and its bench and gate-level runs include the reset_core run of 1de0220. The partition's
+own checks on this build pass: the SLVT share (15.39% of 29,049 cells), the clock tree (skew 58.8
+ps and insertion 375.8 ps at SS, 51.4 ps and 226.2 ps at FF) and the scan shift through its four
+chains (723 pattern bits). Their bad twins and the floorplan check were not run on this build.

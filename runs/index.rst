@@ -99,8 +99,9 @@ rel8, top                  top     global route     -32.2(GR)  -0.87 (GR)    n/a
 rel8, top route            top     final (45)       -44.2      -1.16         -104      0      n/a           first ECO pass not ended
 rel9, make publish         part.   sign-off (46)    +1.7       0.00          +12 (FF)  0      0 edges       096c5eb, new machine
 rel9, top                  top     global route     -32.2(GR)  -0.87 (GR)    n/a       n/a    0 edges       as rel7, route not ended (47)
+rel10, make publish        part.   sign-off (49)    +1.7       0.00          +12 (FF)  0      0 edges       128ff22 to 163ce41, new machine
 rel10 A, top (128ff22)     top     tree (48)        n/a        n/a           n/a       n/a    n/a           equiv fails, 26 registers
-rel10 B, top (d84441e)     top     tree (48)        n/a        n/a           n/a       n/a    n/a           equiv passes, no SI over 320 ps
+rel10 B, top (d84441e)     top     route (48)       -3.4 (GR)  n/a           n/a       1      0 edges       equiv passes, no SI over 320 ps
 =========================  ======  ===============  =========  ============  ========  =====  ============  ==============================
 
 Records: ``synth_lags.rst`` (choice of LAGS), ``placement_trial.rst`` (partition shape, placed timing
@@ -160,5 +161,6 @@ route and first ECO pass).
 (45) the flow's extraction of the routed top before any ECO pass; its first ECO pass, on the scripts of 511b8c1, was still routing at the session's end (``top_place.rst``, run rel8).
 (46) the partition's publish in a fresh clone on an empty build cache, sign-off from the project's checkout on that build, SIGNOFF PASS with the lock; figures equal to run rel8's (``clean_signoff.rst``).
 (47) the detailed route was still running at the session's stop; the ECO passes with the useful skew of c0267d0 were not run (``top_place.rst``, run rel9).
-(48) diagnostic tops in scratch clones, to the tree only, on partition views written from run rel10's partition at its tree; sign-off's equiv check on the placed and clock-tree databases, and scan-input slew on the placement estimate (``top_place.rst``, run rel10).
+(48) diagnostic tops in scratch clones on partition views written from run rel10's partition at its tree, A to the tree and B to its detailed route; sign-off's equiv check on the placed and clock-tree databases, scan-input slew on the placement estimate, and B's router count at its 25th iteration (``top_place.rst``, run rel10).
+(49) the partition's publish in a fresh clone on an empty build cache, its first ECO pass on the script of 128ff22 and the other two on that of 163ce41; sign-off from the project's checkout, SIGNOFF PASS with the lock; figures equal to run rel9's (``clean_signoff.rst``).
 Routed figures are sign-off's, at SS unless marked; GR marks the flow's figure at global route.

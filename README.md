@@ -15,7 +15,7 @@ The design is **not signed off as a whole**. The partition `upe_carrier` is clos
 sign-off run says SIGNOFF PASS (run h with three routed ECO passes, commit ecb945c), and clean
 clones of d45e074 (run rel1), ac5c68d (run rel2) and 79a51a1 (run rel3, on an empty build cache)
 rebuilt it and passed again, as did run rel4's rebuild of 8a04b12 on an empty build cache and runs
-rel7, rel8 and rel9 on new machines, with the same figures. The top's RTL changed at commit f5a79ba (a request issued only once
+rel7 to rel10 on new machines, with the same figures. The top's RTL changed at commit f5a79ba (a request issued only once
 both reset synchronizers of the register port have released, a return to the join when no carrier
 is enabled at a slot boundary, and a join that starts at a slot that every enabled carrier can send
 whole), at 88e1549 (a join floor that a silence of the front end cannot hold), at 7521965 (the
